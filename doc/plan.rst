@@ -1,0 +1,405 @@
+========================
+Kahala-SCHED plan
+========================
+
+Kahala-SCHED is the all-to-all exchange scheduler of an eight-rail NIC.
+Host DMA posts 128-bit chunk descriptors into per-destination queues, a phase sequencer releases one chunk per bank per phase in a shifted-permutation order, an 8x8 crossbar carries the chunks to the eight rail ports, and a completion tracker retires them into a per-destination ledger.
+The block is one flat level, ``kahala_sched``, in ASAP7 at 1.25 GHz.
+This document is the specification.
+Ports and registers are listed in the interface specification (``doc/interface.rst``), and the review cases are kept in ``doc/design_review.rst``.
+
+Parameters and terms
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``DESTS_PER_BANK`` (D)
+     - 16 to 64, planned 64
+     - destinations held by each bank
+   * - N
+     - 8 D (512)
+     - ranks in the job, and destinations of this node
+   * - LW
+     - log2 D (6)
+     - width of a local index
+   * - s
+     - 0 to N-1
+     - rank of this node, from the RANK register at start
+   * - cost
+     - 0 to 255, default 4
+     - credits that one chunk costs, from the CHUNK_COST register at start
+
+A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
+Each destination has a queue of eight slots.
+Slot ``k`` of local index ``l`` is stored in the ``lo`` SRAM of the bank when ``k`` is even and in the ``hi`` SRAM when it is odd, at address ``{l, k[2:1]}``.
+Each SRAM holds 256 words of 128 bits, so the two SRAMs of a bank hold 64 queues of eight at D = 64.
+At smaller D the upper addresses are unused.
+
+A cycle is a ``core_clk`` cycle unless a fabric cycle is named.
+"Cycle t" is the clock period that ends with rising edge t, and a signal "in cycle t" is sampled at that edge.
+
+Normal operation
+================
+
+Exchange
+--------
+
+Firmware writes RANK, CHUNK_COST, THRESHOLD and CONTROL in the fabric domain, then writes START.
+The start command carries all four settings to the core domain, which holds them until the next start.
+Settings written while an exchange runs take effect at the next start.
+
+The core domain moves through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``host_tready``
+     - left when
+   * - IDLE (after a core reset)
+     - low
+     - START is accepted
+   * - CLEAR
+     - low
+     - every ledger entry has been written with zero (64 cycles)
+   * - RUN
+     - high while the write queues have room
+     - a beat with ``host_tlast`` is accepted
+   * - DRAIN
+     - low
+     - the outstanding count is zero
+   * - DONE
+     - low
+     - START is accepted
+
+START is accepted in IDLE and DONE only.
+In any other state the write of START ends with an ERROR response and changes nothing.
+An accepted START loads the settings, sets the phase to zero, resets the owner map to the rotation (rail ``r`` owns bank ``(s + r) mod 8``), clears the hold-up counts, the move count and the outstanding count, and enters CLEAR.
+Credit counters, tags and the rails' output buffers are not touched by START.
+
+The outstanding count is the number of descriptors accepted in this exchange less those completed or dropped.
+The exchange is done when ``host_tlast`` has been accepted and the outstanding count is zero.
+Because the host stream is closed outside RUN, the descriptors of one exchange never mix with those of the next, and each exchange reports its own completion.
+
+Ingress
+-------
+
+A beat is accepted in a cycle in which ``host_tvalid`` and ``host_tready`` are both high.
+The beat carries four lanes of 128 bits, lane ``i`` in ``host_tdata[128i+127:128i]``.
+A lane is present when its 16 keep bits ``host_tkeep[16i+15:16i]`` are all set.
+A lane with some but not all keep bits set is not present, and is ignored.
+A beat with no lane present is accepted and carries nothing, except that its ``host_tlast`` counts.
+
+Each present lane is one descriptor.
+Its destination is the field DEST (see the interface specification).
+A descriptor whose destination is N or more is dropped and counted in DROPPED, and counts as completed for the outstanding count.
+At D = 64 every 9-bit destination is in range.
+
+The beat first enters a two-entry skid buffer, so that ``host_tready`` is a register output.
+It then moves into per-bank write queues of four entries, and only when every bank that it writes has room for all its lanes to that bank.
+Lanes to one bank enter its queue in lane order.
+A write queue writes its head into the SRAM that holds the destination's next free slot.
+When the second entry is for the same destination it is written in the same cycle into the other SRAM, so one destination's beat is written at two descriptors a cycle.
+An entry whose destination queue holds eight descriptors waits at the head of its write queue until the sequencer reads that destination, so a full queue blocks the host stream for at most one round.
+
+A descriptor counts as present from the cycle after it is written into its SRAM.
+Descriptors of one destination leave in the order in which they were accepted, lane order within a beat.
+
+Posting in schedule order (round by round, and within a round phase by phase, as the schedule below) is the interface rule for full rate, because each beat then writes four different banks.
+Any other order is handled correctly at a lower rate.
+
+Schedule
+--------
+
+In phase ``p``, rail ``r`` serves destination ``(s + 8p + r) mod N``.
+Rail ``r`` therefore always reads bank ``(s + r) mod 8``, and the local index of every bank steps by one per phase, wrapping after D phases.
+A round is D phases.
+Bank ``b`` starts an exchange at local index ``(s + ((b - s) mod 8)) div 8``.
+
+A phase releases at most one chunk per bank and lasts at least four cycles.
+When the destination that a bank serves in a phase has an empty queue, it is skipped for that round, and its later descriptors wait for the next round.
+The sequencer never waits on the host.
+When every queue is empty, the sequencer holds its phase.
+
+Phase advance
+-------------
+
+Each rail owns zero, one or two banks (see Rebalancing).
+For rail ``r`` the sequencer keeps:
+
+* a credit counter, raised by each credit return and debited at each advance by ``cost`` for each chunk that the rail will issue in the phase;
+* a count of unreserved tags (128 after reset), reserved at the advance and returned when a tag is freed;
+* a count of unreserved output-buffer entries (four after reset), reserved at the advance and returned when the rail's descriptor is accepted.
+
+A bank is *ready* for a phase when the destination that it serves in the phase has a present descriptor.
+The rail's *need* is the number of its banks that are ready, 0, 1 or 2.
+
+The phase advances in a cycle when all of the following hold:
+
+* the state is RUN or DRAIN, and at least one descriptor is present in some bank;
+* at least four cycles have passed since the last advance (advances in cycles ``A`` and ``A + 4`` are allowed);
+* every rail with a need of 1 or 2 has credit of at least ``cost``, at least one unreserved tag and at least one unreserved buffer entry.
+
+These are eight registered compares, an AND reduction and the phase update, in one cycle.
+The compares are registered, so each sees the counters of the cycle before.
+
+At the advance, a rail with a need of 1 issues its ready bank's chunk.
+A rail with a need of 2 issues both chunks when it also has credit of at least ``2 cost``, two unreserved tags and two unreserved entries.
+Otherwise it issues one, taking its two banks in turn (the first bank at the first such phase after START, then the other), and the other ready destination is skipped for the round.
+A rail with two banks therefore never waits for credit that its pool can't hold, and neither bank starves.
+
+For each chunk issued, the sequencer debits ``cost`` from the rail's credit counter and reserves one tag and one buffer entry, so a chunk in flight always finds them.
+A credit return in the same cycle as a debit is added in the same cycle.
+Credit counters are 16 bits and saturate at 65,535.
+
+The phase number is advanced modulo D, and every bank's local index with it.
+
+Advance timing
+--------------
+
+The bench predicts the advance cycle from port events with the delays below.
+Each is the earliest possible, met whenever nothing else competes for the same resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at a port in cycle t
+     - earliest advance that can use it
+   * - a beat accepted on the host stream
+     - t + 5, for the descriptors that it makes present
+   * - a credit return
+     - t + 3
+   * - a descriptor accepted on a rail (``rail_desc_valid`` and ``rail_desc_ready``)
+     - t + 3, for the freed buffer entry
+   * - a completion whose tag is outstanding
+     - t + 7, for the freed tag
+
+Pipeline and latency
+--------------------
+
+With the advance in cycle 0, each bank that a rail issues from in the first slot has its SRAM address steered in cycle 0, the SRAM reads in cycle 1 into the bank's read register, the two crossbar stages take cycles 2 and 3, the rail's output register loads at the end of cycle 4, and ``rail_desc_valid`` is high in cycle 5 when the rail's output buffer is empty and ready has been high.
+A rail that issues two chunks reads its second bank in cycle 1, and that descriptor is valid in cycle 6.
+The second bank of a rail is the one that it received by a move.
+
+The phase latency of a chunk is the cycle in which its descriptor is first valid at the rail port less the cycle of the advance that released it.
+It is at most 6 when the rail's output buffer holds nothing older and ``rail_desc_ready`` has been high.
+The bench prints ``FIGURE phase_latency_cycles`` as the worst over the run, with the advance cycle predicted from port events as above.
+
+Rails
+-----
+
+Each rail has an output buffer of four entries, the first of which is the output register that drives ``rail_desc_data`` and ``rail_desc_valid`` directly.
+A descriptor is accepted in each cycle in which valid and ready are both high, and the next one is valid in the following cycle.
+Valid, once high, stays high with the data unchanged until accepted.
+Four entries let a rail with two banks issue two chunks in every four-cycle phase while ready is high, because the entries of one phase are accepted in cycles 5 and 6 and counted free again before the advance in cycle 12 needs them.
+
+When the descriptor enters the output buffer the rail allocates it the lowest-numbered free tag, writes the tag into field TAG of the descriptor, and writes the descriptor's first 64 bits into the rail's outstanding table at that tag.
+Tags are 7 bits, 128 per rail.
+
+Credits and completions
+-----------------------
+
+Credit and completion inputs are registered beside their pins on clock leaves that are never gated.
+A credit return adds ``rail_credit_count`` of that rail (0 to 15) to its credit counter.
+
+A completion carries the tag and a status (see the interface specification).
+A completion whose tag is outstanding on that rail, and not already done, sets the tag's bit in the rail's 128-bit done vector.
+A completion for a tag that is not outstanding, or whose bit is already set, is dropped and counted in DROPPED.
+
+Each rail's drain takes done tags, lowest first, reads the entry from the outstanding table, sends a ledger update to the destination's bank, and frees the tag once the ledger has written the update.
+The tag then returns to the rail's free pool and to the sequencer's unreserved count, and the outstanding count falls by one.
+
+Ledger
+------
+
+Each bank has a 64-entry ledger, one entry per local destination, holding the number of chunks finished in this exchange and the number of those with an error status.
+An update is a read-modify-write that takes two cycles, so each ledger takes one update every two cycles, twice a rail's sustained rate.
+A burst of completions waits in the done vectors, and back-pressure reaches the advance through the tag count.
+
+Updates from different rails to one ledger are taken in round-robin order from the lowest rail after the last one served.
+Updates to one destination are applied one after another, so every completion is counted exactly once in whatever order they arrive.
+A chunk that moved with its bank can complete on its old rail after later chunks completed on the new one, and the ledger counts both.
+
+A ledger read over AHB takes the next free two-cycle slot ahead of the rails' updates, and sees every update written before it.
+
+In CLEAR, each ledger writes zero into its 64 entries, one a cycle, before any update or read is served.
+CLEAR follows every accepted START, so the counts always cover the current exchange only.
+The ledger is not cleared by a core reset itself; the next START clears it, and reads before that return the contents that the SRAM holds.
+
+Rebalancing
+-----------
+
+A rail's hold-up count is the number of cycles in which an advance was due (the first two conditions of the advance held) but did not happen, and that rail had a need of at least 1 and failed its credit, tag or buffer compare.
+Hold-up counts are 16 bits and saturate.
+
+When CONTROL.REBALANCE is set, at each advance, and while fewer than four moves have been made in the exchange, the sequencer compares the hold-up counts of the rails that own exactly one bank.
+When the highest exceeds the lowest by more than THRESHOLD, the bank of the rail with the highest count (the lowest-numbered rail on a tie) moves to the rail with the lowest count (again the lowest-numbered on a tie), and every hold-up count clears.
+The move takes effect for the phase after that advance.
+
+A rail owns at most two banks.
+A rail that gave its bank away owns none until the next START.
+A rail with two banks issues from its original bank in the first slot and from the received bank in the second, so phases stay four cycles long.
+Chunks already issued on the old rail complete there.
+
+Clock gating and idle
+---------------------
+
+Each bank, the ingress, the crossbar, each rail, the tracker, the ledgers and the sequencer have a clock gate within one tree level of the core clock root.
+A gate is open while its unit holds work, and a cycle after the never-gated input registers see new work.
+Every gate's enable is ORed with its domain's reset, so that the synchronous reset reaches gated flops.
+Every gate's test enable is ``scan_en``.
+With every rail idle, only the trunk, the gates' clock pins, the input registers and the always-on control toggle.
+Standard-cell power with every rail idle is at most 15% of the full-load figure.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``core_clk``
+     - 0.8 ns
+     - everything except the AHB slave
+   * - ``fabric_clk``
+     - 2.0 ns
+     - AHB-Lite slave and fabric registers
+
+The clocks are asynchronous to each other.
+Each core-side access from the AHB slave (a START, or a read of a core register or the ledger) crosses by one four-phase request and acknowledge with two-flop synchronizers.
+The fabric side holds the request's kind, address and settings stable from before it raises the request until it sees the acknowledge, and the core side takes them only from its synchronized request.
+The core side holds its response stable from before it raises the acknowledge until it sees the request fall.
+A request that is already high when the core leaves reset is not taken, so an access from before a core reset never acts after it.
+
+The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low.
+Each passes through a two-flop synchronizer with no asynchronous clear in its own domain, so both assertion and release reach every flop at a defined edge, and all logic uses synchronous reset.
+In ``scan_mode`` the synchronizers are bypassed from the reset pins.
+
+The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises.
+Its outputs take their reset values at the first of those edges and hold them until the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
+     - every core register, credit counters, tags, queues, buffers and the exchange state
+   * - ``fabric_rst_n``
+     - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
+     - the AHB slave and the fabric registers
+
+The core minimum covers its synchronizer (3 cycles), the clock gates' enable latch (1), the reset pipeline (1), and the fabric side seeing the core go down through its own synchronizer (3 fabric cycles).
+The fabric minimum covers its synchronizer (3 fabric cycles) and the core side seeing the request fall and dropping its acknowledge (4 core cycles), so that no handshake is left half done.
+
+A core reset alone
+------------------
+
+* ``host_tready``, ``rail_desc_valid`` and ``rail_link_up`` are low.
+* Credit returns and completions are ignored.
+* AHB accesses to core registers end with an ERROR response.
+* After it, the core is in IDLE, every credit counter is zero, every tag is free and every buffer is empty.
+  ``rail_link_up`` rises in the cycle after the reset ends.
+* The rail engine grants its whole credit pool again on each rising edge of ``rail_link_up``.
+  After ``rail_link_up`` falls, the rail engine sends no credit return or completion for descriptors that it accepted before the fall.
+  It sees the fall because ``rail_link_up`` stays low for at least the core reset's minimum.
+* The fabric registers keep their values, and the next START carries them to the core again.
+* The ledger is not cleared until that START.
+
+A fabric reset alone
+--------------------
+
+* The core keeps its settings, and traffic continues.
+* ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer started then waits in its address phase and is taken once the reset ends.
+* The fabric registers return to their reset values.
+* A START that the core has already taken when the fabric reset begins completes in the core, and its response is lost.
+
+Test and scan
+=============
+
+Scan is full.
+Every flop except the first stage of each synchronizer is a scan flop.
+There are 16 chains: 15 in the core domain, balanced by length, and one in the fabric domain, stitched by location after global placement.
+``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` is its end; chain 15 is the fabric chain.
+In shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high.
+In functional mode both are low.
+The ASAP7 scan flop has only an inverted output, so every chain inverts at each stage.
+
+Floorplan
+=========
+
+The die is a rectangle of 1.6:1, long side east-west, sized from the first full synthesis at 56% utilization of standard cells and macros over the core, with the hold-repair cells estimated and included.
+The data flows from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - contents
+   * - ingress and control
+     - host pins on the north edge, skid buffer, write queues and the per-destination state and SRAM address registers above each bank, sequencer and rebalancer at the centre
+   * - SRAM row
+     - eight banks west to east, each ``lo`` (mirrored, pins east), a channel, ``hi`` (pins west)
+   * - read and ledger
+     - each bank's read register at the foot of its channel, its ledger beside it
+   * - crossbar
+     - crossbar stages across the width, the tracker's drains, the register block and synchronizers at the west end
+   * - rails
+     - each rail's output buffer, tags, input registers and outstanding table within its pin segment of the south edge
+
+Pins: the host stream on the north edge, every rail port on the south edge in rail order (rail 0 at the west end), each rail's descriptor, credit and completion pins together, and AHB-Lite, clocks, resets and scan on the west edge.
+Signals route on M1 to M7.
+
+Sizes
+-----
+
+The macros take 25,421 um2: sixteen 256x128 SRAMs of 16.72 by 84.0 um, eight 128x64 register files of 8.36 by 33.6 um and eight 64x28 ledgers of 14.63 by 6.0 um.
+The core area is the sum of the cell area, the estimated hold-repair area and the macro area, divided by 0.56.
+The width is the square root of 1.6 times the core area.
+The SRAM row needs sixteen SRAM widths (267.5 um), eight channels of at least 5 um and the halos at the banks' backs, so it fits a core of at least about 320 um.
+The floorplan script derives the band heights from the core height, and fails when the row does not fit.
+
+The crossbar carries 1,024 wires east-west across the middle of the die.
+At the M4 and M6 pitches of 0.144 and 0.192 um a 30 um band offers about 365 tracks on the two layers, so the long runs also use M6 over the read band and the SRAM row, and the band's M4 and M6 are held under 60% at global route.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register
+     - 800 ps less 25 ps setup uncertainty, with 5% derate on cells and nets
+   * - SRAM read
+     - 218 ps clock to output, 240 ps with the 10% derate of a typical-only view, then 535 ps to the bank's read register
+   * - phase advance
+     - registered compares, AND of eight, fan-out to eight banks over about 175 um, SRAM address setup of 50 ps
+   * - host input
+     - 480 ps from the pin to the skid buffer, which sits within 20 um of the pin
+   * - rail output
+     - the output register drives the pin, with 400 ps outside
+   * - credit and completion input
+     - 440 ps from the pin to the input register beside it
+
+Clock tree
+----------
+
+The core tree's root sits at the centre of the die, fed from the west pin, with its trunk on M6 and M7 over the SRAM row.
+The unit clock gates sit within one tree level of the root.
+SRAM clock pins hang on their bank's register tree on a branch 30 to 40 ps shorter than the bank's flops, which turns most of the macros' 50 ps input hold into setup margin on the address and data paths.
+Delay cells are used on macro inputs only.
