@@ -1,0 +1,91 @@
+TOP := kahala_sched
+NUM_THREADS ?= 4
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(TOP)
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth/$(TOP).v
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early clean FORCE
+all: place
+
+# content stamps
+# a stamp is rewritten only when the sha256 of its file changes, so a stage reruns on new content, not on a new date
+$(STAMPS)/src/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+$(STAMPS)/out/%.sha: $(BUILD)/% FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+source_stamps = $(patsubst %,$(STAMPS)/src/%.sha,$(1))
+output_stamp = $(STAMPS)/out/$(1).sha
+
+# synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/rtl.f: $(call source_stamps,design.json)
+	@mkdir -p $(dir $@)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["+incdir+" + i for i in d["inc"]] + d["files"]))' > $@
+
+$(NETLIST): $(call source_stamps,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC)) $(BUILD)/synth/rtl.f
+	$(call synthesize,$(BUILD)/synth/rtl.f,$(FUNC_SDC),$(BUILD)/synth)
+
+# layout, floorplan to detailed placement
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+$(BUILD)/floorplan.odb: $(call output_stamp,synth/$(TOP).v) $(call source_stamps,flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)) | $(BUILD)/logs
+	$(call layout_stage,floorplan)
+
+$(BUILD)/macros.odb: $(call output_stamp,floorplan.odb) $(call source_stamps,flow/macros.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,macros)
+
+$(BUILD)/pins.odb: $(call output_stamp,macros.odb) $(call source_stamps,flow/pins.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,pins)
+
+$(BUILD)/grid.odb: $(call output_stamp,pins.odb) $(call source_stamps,flow/grid.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,grid)
+
+$(BUILD)/scan.odb: $(call output_stamp,grid.odb) $(call source_stamps,flow/scan_swap.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,scan_swap)
+
+$(BUILD)/global.odb: $(call output_stamp,scan.odb) $(call source_stamps,flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,global_place)
+
+$(BUILD)/chains.odb: $(call output_stamp,global.odb) $(call source_stamps,flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,scan_stitch)
+
+$(BUILD)/placed.odb: $(call output_stamp,chains.odb) $(call source_stamps,flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,detail_place)
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = openroad -exit -no_splash -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
+
+check-floorplan-bad:
+	@if CHECK_DEF=tests/cases/bad_floorplan.def $(CHECK_FLOORPLAN) > $(BUILD_ROOT)/bad_floorplan.log 2>&1; then \
+		echo "the check passed a bad floorplan"; exit 1; \
+	else \
+		grep '^violation' $(BUILD_ROOT)/bad_floorplan.log; echo "the check failed the bad floorplan, as it must"; \
+	fi
+
+# constraints against the locked limits, on the placed layout
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,85 @@
+# clocks
+create_clock -name core_clk -period 800 [get_ports core_clk]
+create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test controls
+# scan is off in functional operation, which leaves shift and the reset bypass untimed here
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the SRAM views are typical only and carry twice the derate of the cells
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# host stream
+set core_clock [at_mean_arrival core_clk]
+set host_inputs [get_ports {host_tdata[*] host_tkeep[*] host_tlast host_tvalid}]
+set_input_delay {*}$core_clock -max 320 $host_inputs
+set_input_delay {*}$core_clock -min 0 $host_inputs
+set_output_delay {*}$core_clock -max 320 [get_ports host_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports host_tready]
+
+# rail descriptors
+set rail_outputs [get_ports {rail_desc_data[*] rail_desc_valid[*] rail_link_up[*]}]
+set_output_delay {*}$core_clock -max 400 $rail_outputs
+set_output_delay {*}$core_clock -min 0 $rail_outputs
+set_input_delay {*}$core_clock -max 360 [get_ports {rail_desc_ready[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rail_desc_ready[*]}]
+
+# credits and completions
+set rail_inputs [get_ports {rail_credit_valid[*] rail_credit_count[*] rail_cpl_valid[*] rail_cpl_data[*]}]
+set_input_delay {*}$core_clock -max 360 $rail_inputs
+set_input_delay {*}$core_clock -min 0 $rail_inputs
+
+# ahb-lite
+set fabric_clock [at_mean_arrival fabric_clk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_clock -max 900 $ahb_inputs
+set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
+set_output_delay {*}$fabric_clock -max 900 $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+
+# scan ports
+# chain 15 runs in the fabric domain, the others in the core domain
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 400 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_clock -max 400 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 400 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$fabric_clock -max 400 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_clock -max 400 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[15]}]
+
+# resets
+# the asynchronous reset pins reach only their synchronizers and are bounded to one core cycle without a hold check
+set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# clock domain crossings
+# requests, acknowledges and held data cross through two-flop synchronizers and are bounded to one core cycle without a hold check
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,96 @@
+set top kahala_sched
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set thread_count $::env(NUM_THREADS)
+set netlist $build_dir/synth/$top.v
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+    lappend slow_libs $lib_dir/$master.lib
+}
+set sdc_file constraints/func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*}
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.56
+set aspect_ratio 1.6
+set core_margin 2.16
+# hold repair lands on macro inputs, which need 50 ps at every corner
+set hold_buffers_per_macro_input 2
+set hold_buffer_master BUFx2_ASAP7_75t_R
+# band shares of the height left beside the SRAM row, north to south
+set band_shares {ingress 40 read 15 crossbar 30 rail 36}
+
+# macros
+set sram_master fakeram_256x128
+set ledger_master fakeram7_64x28
+set table_master fakeregfile_128x64
+set bank_count 8
+set rail_count 8
+set min_channel_width 5.0
+set sram_back_gap 0.864
+set macro_halo 1.08
+set channel_mouth_depth 6.0
+
+# pins
+set pin_layers_horizontal M4
+set pin_layers_vertical {M3 M5}
+set pin_min_distance 0.144
+
+# power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set strap_layers {
+    M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
+    M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 4.0}
+    M8 {width 1.6 spacing 0.32 pitch 21.6 offset 6.0}
+    M9 {width 1.6 spacing 0.32 pitch 21.6 offset 6.0}
+}
+set sram_strap {width 0.12 spacing 0.072 pitch 4.0 offset 0.6}
+set ledger_strap {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
+# the default via arrays between these straps break the cut spacing rules of the kit
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+# the platform gives M8 and M9 no resistance, which stops drop analysis
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan_chain_count 16
+set fabric_chain 15
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage {*stage1* *meta*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# spare cells, near the sequencer and the register block
+set spare_anchors {*u_sequencer* *u_regs*}
+set spare_masters {
+    NAND2xp5_ASAP7_75t_R 4 NOR2xp33_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 2
+    OAI21xp5_ASAP7_75t_R 2 XOR2xp5_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 4
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_wire_layer M5
+set place_density 0.62
