@@ -342,7 +342,11 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses 
      - ``[19:0]`` chunks finished for destination ``d``, wrapping, ``[27:20]`` of them with ERROR set, saturating at 255
 
 Every address not listed reads as zero and ignores writes, with an OKAY response.
-A write to a read-only register is ignored with an OKAY response.
+A write to a read-only register is ignored with an OKAY response, and so is a read of START, with no wait.
+LEDGER entries for destinations of N or more are unmapped.
+A LEDGER read in CLEAR returns zero at once, because every entry is being cleared to zero and the clear takes longer than the access limit.
+STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.
+A core reset returns the core's copies of the settings to the fabric registers' reset values until the next START.
 
 Responses
 ---------
@@ -356,7 +360,7 @@ Responses
      - ERROR, nothing written
    * - a core register, START or LEDGER while LINK is 0
      - ERROR at once
-   * - a core access during which LINK falls
+   * - a core access during which LINK falls, or in whose last cycle it falls
      - ERROR, and the access has no effect after the core reset
    * - START outside IDLE and DONE
      - ERROR, nothing changes

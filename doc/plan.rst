@@ -182,8 +182,7 @@ Pipeline and latency
 --------------------
 
 With the advance in cycle 0, each bank that a rail issues from in the first slot has its SRAM address steered in cycle 0, the SRAM reads in cycle 1 into the bank's read register, the two crossbar stages take cycles 2 and 3, the rail's output register loads at the end of cycle 4, and ``rail_desc_valid`` is high in cycle 5 when the rail's output buffer is empty and ready has been high.
-A rail that issues two chunks reads its second bank in cycle 1, and that descriptor is valid in cycle 6.
-The second bank of a rail is the one that it received by a move.
+The bank that a rail received by a move always reads in the second slot, in cycle 1, and its descriptor is valid in cycle 6, whether or not the rail's first bank issues in the same phase.
 
 The phase latency of a chunk is the cycle in which its descriptor is first valid at the rail port less the cycle of the advance that released it.
 It is at most 6 when the rail's output buffer holds nothing older and ``rail_desc_ready`` has been high.
@@ -326,6 +325,7 @@ A fabric reset alone
 * ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer started then waits in its address phase and is taken once the reset ends.
 * The fabric registers return to their reset values.
 * A START that the core has already taken when the fabric reset begins completes in the core, and its response is lost.
+  A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
 
 Test and scan
 =============

@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the statement of work and the plan, and who worked concrete cases through it.
+Each row below is a fault that they showed, with its failing case, the fix now in the plan, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument in ``design.json``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A rail holds ``rail_desc_ready`` low. Advances 4 and 8 cycles apart see room in a two-entry buffer, because chunks land 4 to 5 cycles after their advance, and the third chunk arrives at a full buffer. Tags taken at arrival fail alike, and a two-bank rail issues its second chunk without credit.
+     - high
+     - The advance debits credit and reserves a tag and a buffer entry by count for every chunk of the phase.
+     - ``stall``: one rail's ready low for 40 cycles in mid-traffic, no descriptor lost or repeated, tags unique
+   * - R2
+     - The sequencer's clock stops after the last phase. Credits returned 10 to 60 cycles later are lost, since the credit port has no ready, and later exchanges run short until no phase can advance. Completions into a stopped tracker are lost too. A wake from the pin to a gate near the root misses timing by about 85 ps.
+     - high
+     - Credit and completion inputs are registered beside their pins on never-gated leaves, and every consumer's gate opens from those registers a cycle later.
+     - ``idle_wake``: credits and completions, spurious ones too, after the exchange has gone idle, then the next exchange at full rate; setup at sign-off on the input paths
+   * - R3
+     - Eight completions in eight cycles for one bank need 16 port cycles of the single-port 64x28 ledger, and completions have no ready. After a move two rails update one bank in the same cycle.
+     - high
+     - A 128-bit done vector per rail, and a drain that reads the outstanding entry, updates the ledger at one update every two cycles per bank and only then frees the tag. A two-port ledger was not taken, because the statement of work fixes the 64x28 ledger.
+     - ``burst``: 128 completions at once on one rail, and two rails updating one bank after a move, with the ledger compared against the model
+   * - R4
+     - Completion counts measure latency, not rate. A rail with longer completions trails, triggers a move, every phase becomes two slots, the rate halves and moves cascade.
+     - high
+     - The lag is the count of cycles in which the rail held up a due advance. Only one-bank rails move or receive, at most four moves in an exchange, and counts clear after a move. A two-bank rail reads its banks in cycles 0 and 1.
+     - ``rebalance``: one slow rail, the others keep their rate, latency within 6
+   * - R5
+     - A host posting one destination at a time writes all its slots into one SRAM, at half the rails' rate.
+     - medium
+     - The bank's two SRAMs are split by slot, each with its own write bus, so one destination's beat is written two a cycle. Posting in schedule order is the rule for full rate.
+     - ``workload`` prints the rate; ``one_dest`` posts one destination at a time and checks correctness
+   * - R6
+     - With every rail idle and holding its pool, a core reset alone clears the counters, credits returned in reset are ignored, and no phase advances again.
+     - high
+     - Output ``rail_link_up`` is low in a core reset, and the rail engine grants its whole pool again on each rising edge.
+     - ``core_reset``: a core reset alone with every rail idle, then traffic at full rate
+   * - R7
+     - A rail's gate is closed with tags outstanding when the core reset asserts. The gated flops miss the synchronous reset, the tags stay allocated and a stalled valid stays high through the reset.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the minimum reset length covers the gate and the reset pipeline.
+     - ``core_reset``: a core reset while one rail is stalled with tags outstanding, valid low in reset and every tag free after it
+   * - R8
+     - The last beat is accepted after every earlier chunk has completed, sits in the skid buffer with no queue full and no tag out, and done is reported early.
+     - medium
+     - Done needs ``host_tlast`` accepted and an outstanding count of zero.
+     - ``exchange``: a last beat after all earlier completions, done waits for its chunks
+   * - R9
+     - At 56% the core is about 327 um wide, and eight banks with 8 um channels need 331.5 um. The 33.6 um outstanding table does not fit a 20 um rail band.
+     - high
+     - Channels take the width that the core leaves, at least 5 um, and the floorplan script fails when the row does not fit. The rail band is about 36 um.
+     - first floorplan and global route with no overflow in the channels, and the floorplan check in CI
+   * - R10
+     - Every macro input needs 50 ps of hold, against 29 to 31 ps from a flop at FF. Hold repair at up to five buffers for each of 3,136 inputs would add 15,700 cells.
+     - medium
+     - SRAM clock pins sit on a branch 30 to 40 ps shorter than their bank's flops, delay cells go on macro inputs only, and hold cells are counted before the outline freezes.
+     - hold at FF after the clock tree and after routing, with the hold cell count in the run table
+   * - R11
+     - With the sequencer below the SRAM row, the one-cycle advance path reaches bank 0's address pins over about 276 um, about 650 ps.
+     - low
+     - The sequencer and every SRAM's address and control registers sit in the north band, about 175 um from the farthest bank.
+     - placed timing of the advance path at the slow corner
+   * - R12
+     - The 45 um crossbar band holds 1,641 M4 and M6 tracks, and its 1,024 wires with the other traffic take about 82% before straps and clock.
+     - low
+     - Long crossbar runs use M6 over the read band and the SRAM row, and the band's M4 and M6 stay under 60% at global route.
+     - global route congestion report and layout picture
+
+Second review
+=============
+
+These cases were found by reading the plan, and were then run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset alone, an old completion for tag 5 retires a new chunk that reuses tag 5, and late credit returns inflate the newly granted pool.
+     - high
+     - After ``rail_link_up`` falls the rail engine sends nothing for descriptors accepted before the fall. The link stays low for at least the core reset's minimum, so the engine sees the fall.
+     - ``core_reset``: traffic after the reset with new tags, and the ledger checked against the model
+   * - S2
+     - Exchange B is posted while exchange A drains, mixes with A's settings and count, and done is lost or early.
+     - high
+     - ``host_tready`` is low outside RUN, START is accepted only in IDLE and DONE, and START clears the record of ``host_tlast``.
+     - ``exchange``: posting before START and after the last beat is held off, and START is refused while running
+   * - S3
+     - Nothing clears the ledger SRAMs, so counts start from power-up or earlier exchanges.
+     - medium
+     - Every accepted START clears all 64 entries of each ledger before any update or read, and counts are per exchange.
+     - ``exchange``: two exchanges, the second ledger checked against its own chunks only
+   * - S4
+     - After a move a rail with two banks needs credit for two chunks at once. A pool of 96 credits at a cost of 64 never covers it, and every rail stops.
+     - high
+     - A two-bank rail whose credit covers one chunk issues one, taking its banks in turn, and the other destination waits for its next round.
+     - ``rebalance``: cost 64 with a pool of 96 after a move, traffic continues
+   * - S5
+     - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
+     - medium
+     - Assertion and release both pass a two-flop synchronizer without asynchronous clear, whose output is timed as an ordinary path, and the minimum reset length includes it.
+     - ``reset_min``: each reset at its minimum length, alone and together; sign-off timing of the reset fan-out
+   * - S6
+     - With three output-buffer entries, a rail that owns two banks frees its first entry of a phase in cycle 6, so the next advance waits until then and every phase of every rail stretches to six cycles.
+     - high
+     - The output buffer has four entries.
+     - ``rebalance``: issue interval of the one-bank rails after a move
