@@ -18,13 +18,13 @@ Parameters and terms
      - value
      - meaning
    * - ``DESTS_PER_BANK`` (D)
-     - 16 to 64, planned 64
+     - 16 (accepted range 16 to 64)
      - destinations held by each bank
    * - N
-     - 8 D (512)
+     - 8 D (128)
      - ranks in the job, and destinations of this node
    * - LW
-     - log2 D (6)
+     - log2 D (4)
      - width of a local index
    * - s
      - 0 to N-1
@@ -36,8 +36,11 @@ Parameters and terms
 A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
 Each destination has a queue of eight slots.
 Slot ``k`` of local index ``l`` is stored in the ``lo`` SRAM of the bank when ``k`` is even and in the ``hi`` SRAM when it is odd, at address ``{l, k[2:1]}``.
-Each SRAM holds 256 words of 128 bits, so the two SRAMs of a bank hold 64 queues of eight at D = 64.
-At smaller D the upper addresses are unused.
+Each SRAM holds 256 words of 128 bits, so the two SRAMs of a bank would hold 64 queues of eight at D = 64.
+At D = 16 the upper three quarters of each SRAM, and of each ledger, are unused.
+
+D was set from the first full synthesis, which gave 108,308 cells at D = 64, 92,641 at D = 32 and 83,855 at D = 16, against a planned size of about 80,000.
+Most of the logic (the write queues, the crossbar, the rails' buffers and the tracker's done vectors) does not scale with D.
 
 A cycle is a ``core_clk`` cycle unless a fabric cycle is named.
 "Cycle t" is the clock period that ends with rising edge t, and a signal "in cycle t" is sampled at that edge.
@@ -97,7 +100,7 @@ A beat with no lane present is accepted and carries nothing, except that its ``h
 Each present lane is one descriptor.
 Its destination is the field DEST (see the interface specification).
 A descriptor whose destination is N or more is dropped and counted in DROPPED, and counts as completed for the outstanding count.
-At D = 64 every 9-bit destination is in range.
+At D = 16 destinations 128 to 511 are out of range.
 
 The beat first enters a two-entry skid buffer, so that ``host_tready`` is a register output.
 It then moves into per-bank write queues of four entries, and only when every bank that it writes has room for all its lanes to that bank.

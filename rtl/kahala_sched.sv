@@ -1,5 +1,5 @@
 module kahala_sched #(
-  parameter int DESTS_PER_BANK = 64
+  parameter int DESTS_PER_BANK = 16
 ) (
   input  logic           core_clk,
   input  logic           fabric_clk,
