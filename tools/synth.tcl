@@ -49,6 +49,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
+# clock gates and stages for the equivalence check
+write_hints $out_dir/hints
+
 report_results
 report_results > $out_dir/synth_results.rpt
 report_cell_usage -flat > $out_dir/synth_cells.rpt

@@ -22,7 +22,40 @@ define simulate
 $(SIM) sim -f $(1) --top $(2) --seed $(3)
 endef
 
-# equivalence: job file, run in its own folder
+# equivalence
+# the checker refuses a path through a link and inputs in its own folder, so each job runs in the
+# physical folder and reads everything from in/ below it
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+EQUIV_MACRO_LIBS = $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,fakeram_256x128 fakeregfile_128x64 fakeram7_64x28)
+# the clock gate that the RTL instantiates
+EQUIV_RTL_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_MACRO_LIBS)
+EQUIV_BUDGET ?= 3600
+
+# placed netlist: database, netlist, copy for the check, ports left off the copy
+define placed_netlist
+mkdir -p $(dir $(3))
+PLACED_DB=$(1) NETLIST=$(2) CHECK_NETLIST=$(3) DROP_PORTS="$(4)" $(PNR) $(PNR_FLAGS) tools/write_netlist.tcl \
+	> $(dir $(3))netlist.log 2>&1 || { tail -20 $(dir $(3))netlist.log; exit 1; }
+endef
+
+# job folder: folder, netlist, hints of its synthesis, ports the netlist lacks, held inputs
+define equiv_job
+rm -rf $(1)/in && mkdir -p $(1)/in
+cp $(2) $(1)/in/net.v
+cp -r $(3) $(1)/in/hints
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(addprefix --remove-port ,$(4)) \
+	--threads $(NUM_THREADS) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	|| { cat $(1)/ref.log; exit 1; }
+python3 tools/equiv_job.py --design design.json --reference in/ref.v --netlist in/net.v --hints in/hints \
+	$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) $(addprefix --constant ,$(5)) \
+	--threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --output $(1)/job.yaml
+endef
+
+# job folder; only exit 0 is a proof, and otherwise what stays open goes to open.txt
 define prove_equal
-cd $(dir $(1)) && $(EQUIV) --config $(notdir $(1))
+cd -P $(1) && rm -f open.txt && { $(EQUIV) --config job.yaml \
+	|| { status=$$?; $(EQUIV) open --config job.yaml open.txt > open.log 2>&1; tail -20 open.log; exit $$status; }; }
 endef
