@@ -13,7 +13,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad early clean FORCE
 all: place
 
 # content stamps
@@ -61,7 +61,10 @@ $(BUILD)/grid.odb: $(call output_stamp,pins.odb) $(call source_stamps,flow/grid.
 $(BUILD)/scan.odb: $(call output_stamp,grid.odb) $(call source_stamps,flow/scan_swap.tcl $(FLOW_COMMON) $(FUNC_SDC))
 	$(call layout_stage,scan_swap)
 
-$(BUILD)/global.odb: $(call output_stamp,scan.odb) $(call source_stamps,flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+$(BUILD)/regions.odb: $(call output_stamp,scan.odb) $(call source_stamps,flow/regions.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call layout_stage,regions)
+
+$(BUILD)/global.odb: $(call output_stamp,regions.odb) $(call source_stamps,flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
 	$(call layout_stage,global_place)
 
 $(BUILD)/chains.odb: $(call output_stamp,global.odb) $(call source_stamps,flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC))
@@ -69,6 +72,12 @@ $(BUILD)/chains.odb: $(call output_stamp,global.odb) $(call source_stamps,flow/s
 
 $(BUILD)/placed.odb: $(call output_stamp,chains.odb) $(call source_stamps,flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
 	$(call layout_stage,detail_place)
+
+# layout picture
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/placed.def -rd image=$@
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = openroad -exit -no_splash -threads $(NUM_THREADS) scripts/check_floorplan.tcl
@@ -89,3 +98,19 @@ early: $(BUILD)/placed.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# equivalence with the RTL, of the placed netlist and of the synthesis netlist
+# the placed one in functional mode, with scan_en held low and the scan outputs left off
+EQUIV_DIR := $(BUILD)/equiv
+.PHONY: equiv equiv-synth
+
+$(BUILD)/placed.v: $(BUILD)/placed.odb
+	$(call placed_netlist,$<,$@,$(EQUIV_DIR)/placed_functional.v,scan_out)
+
+equiv: $(BUILD)/placed.v
+	$(call equiv_job,$(EQUIV_DIR)/placed,$(EQUIV_DIR)/placed_functional.v,$(BUILD)/synth/hints,scan_out,scan_en=0)
+	$(call prove_equal,$(EQUIV_DIR)/placed)
+
+equiv-synth: $(NETLIST)
+	$(call equiv_job,$(EQUIV_DIR)/synth,$(NETLIST),$(BUILD)/synth/hints)
+	$(call prove_equal,$(EQUIV_DIR)/synth)

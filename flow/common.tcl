@@ -7,8 +7,12 @@ proc read_timing_views {} {
     }
 }
 
+# scan enable is left free, unlike in sign-off, so that the shift paths get their hold repair in the flow.
+# it settles over several slow shift cycles before a capture, so only its hold is timed here.
 proc read_constraints {} {
     read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
     set_dont_use $::dont_use_cells
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -49,6 +53,17 @@ proc unit_index {name keys} {
 
 proc from_dbu {value} {
     expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# band heights in um, from the height that the SRAM row leaves in the core
+proc band_heights {core_height sram_height} {
+    set total 0
+    foreach {band share} $::band_shares { incr total $share }
+    set heights {}
+    foreach {band share} $::band_shares {
+        dict set heights $band [expr {($core_height - $sram_height) * $share / double($total)}]
+    }
+    return $heights
 }
 
 # lo or hi, from an SRAM's instance path

@@ -45,12 +45,7 @@ set table_width [from_dbu [$table getWidth]]
 set table_height [from_dbu [$table getHeight]]
 
 # bands
-set band_total 0
-foreach {band share} $band_shares { incr band_total $share }
-set free_height [expr {$core_height - $sram_height}]
-foreach {band share} $band_shares {
-    set height($band) [expr {$free_height * $share / double($band_total)}]
-}
+array set height [band_heights $core_height $sram_height]
 set sram_top [expr {$core_top - $height(ingress)}]
 set sram_bottom [expr {$sram_top - $sram_height}]
 if {$height(read) < $ledger_height + 2 * $macro_halo} {

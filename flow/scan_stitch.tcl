@@ -111,6 +111,12 @@ foreach item [concat {*}[dict values $domains]] {
     lassign $item x y inst
     lappend sinks [list $x $y [$inst findITerm SE]]
 }
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lassign [center $inst] x y
+        lappend sinks [list $x $y [$inst findITerm SE]]
+    }
+}
 set level 0
 set buffer_master [$db findMaster $scan_enable_buffer]
 while {[llength $sinks] > $scan_enable_fanout} {

@@ -37,6 +37,36 @@ foreach {inst scan_master} $targets {
 global_connect
 set swapped [expr {[llength $targets] / 2}]
 
+# test enables of the clock gates that synthesis added
+# synthesis ties them low, which would hold the registers behind them still in shift
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set regated 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable_net} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {![string match TIELO* [[$driver getMaster] getName]]} {
+        error "[$inst getName] takes its test enable from [$driver getName]"
+    }
+    $pin disconnect
+    $pin connect $scan_enable_net
+    dict set ties [$driver getName] $driver
+    incr regated
+}
+dict for {name tie} $ties {
+    set net [[$tie findITerm L] getNet]
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "$regated clock gates moved from a tie cell to scan_en"
+
 # a flop that is neither swapped nor a synchronizer's first stage would leave a hole in the chains
 set plain {}
 foreach inst [[ord::get_db_block] getInsts] {

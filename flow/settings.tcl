@@ -90,6 +90,9 @@ set spare_masters {
 set spare_tie_low TIELOx1_ASAP7_75t_R
 
 # placement
+set region_stripe_rows 4
+set sequencer_width 16.0
+set register_block_width 22.0
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
