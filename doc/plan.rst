@@ -175,7 +175,7 @@ Each is the earliest possible, met whenever nothing else competes for the same r
    * - a beat accepted on the host stream
      - t + 5, for the descriptors that it makes present
    * - a credit return
-     - t + 3
+     - t + 4
    * - a descriptor accepted on a rail (``rail_desc_valid`` and ``rail_desc_ready``)
      - t + 3, for the freed buffer entry
    * - a completion whose tag is outstanding

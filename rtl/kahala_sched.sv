@@ -94,7 +94,7 @@ module kahala_sched #(
   // sequencer to banks
   logic              adv;
   logic              adv_q;
-  logic              adv_window;
+  logic [7:0]        adv_window;
   logic [7:0]        rd_go;
   logic [7:0]        rd_go_late;
   logic [3*8-1:0]    rd_rail;
@@ -180,7 +180,7 @@ module kahala_sched #(
       .wq_desc2     (wq_desc2[128*b +: 128]),
       .wq_pop       (wq_pop[2*b +: 2]),
       .adv_q        (adv_q),
-      .adv_window   (adv_window),
+      .adv_window   (adv_window[b]),
       .rd_go        (rd_go[b]),
       .rd_go_late   (rd_go_late[b]),
       .rd_rail      (rd_rail[3*b +: 3]),

@@ -50,9 +50,10 @@ module sched_bank #(
   logic          work;
 
   logic [LW-1:0] head_local;
-  logic [3:0]    head_count;
   logic [2:0]    head_wptr;
   logic          head_hi;
+  logic          head_lo;
+  logic          head_same;
   logic          hold_lo;
   logic          hold_hi;
   logic          head_write;
@@ -78,6 +79,19 @@ module sched_bank #(
   logic [DESTS_PER_BANK-1:0] nonempty;
   logic [DESTS_PER_BANK-1:0] take;
 
+  // write decision per destination
+  logic [DESTS_PER_BANK-1:0] head_sel;
+  logic [DESTS_PER_BANK-1:0] free_hi;
+  logic [DESTS_PER_BANK-1:0] accept_one;
+  logic [DESTS_PER_BANK-1:0] accept_two;
+  logic [DESTS_PER_BANK-1:0] write_one;
+  logic [DESTS_PER_BANK-1:0] write_two;
+
+  // count after the read, and after one or two writes
+  logic [3:0]    count_base  [DESTS_PER_BANK];
+  logic [3:0]    count_plus1 [DESTS_PER_BANK];
+  logic [3:0]    count_plus2 [DESTS_PER_BANK];
+
   // unit clock gate
   assign work = start
              || wq_valid
@@ -98,29 +112,39 @@ module sched_bank #(
 
   // write decision
   assign head_local = wq_desc[3 +: LW];
-  assign head_count = count[head_local];
+  assign head_same  = wq_desc2[3 +: LW] == head_local;
   assign head_wptr  = wptr[head_local];
   assign head_hi    = head_wptr[0];
+
+  // formed apart from head_hi, so that each sram's data select has its own driver
+  assign head_lo = |(head_sel & ~free_hi);
 
   // an sram that may be read this cycle takes no write, so the late rd_go
   // only has to steer the address select and chip enable
   assign hold_lo = ((adv_window && next_ready) || rd_go_late) && !next_hi_q;
   assign hold_hi = ((adv_window && next_ready) || rd_go_late) && next_hi_q;
 
-  assign head_write = wq_valid
-                   && !head_count[3]
-                   && !(head_hi ? hold_hi : hold_lo);
+  // decided per destination, so that the pop, the counts and the sram
+  // enables need not wait for the head's lookup or the data select
+  always_comb begin
+    for (int i = 0; i < DESTS_PER_BANK; i++) begin
+      head_sel[i]   = head_local == LW'(i);
+      free_hi[i]    = wptr[i][0];
+      accept_one[i] = !count[i][3] && !(free_hi[i] ? hold_hi : hold_lo);
+      accept_two[i] = count[i][2:0] != 3'd7 && !(free_hi[i] ? hold_lo : hold_hi);
+      write_one[i]  = wq_valid && head_sel[i] && accept_one[i];
+      write_two[i]  = write_one[i] && wq_valid2 && head_same && accept_two[i];
+    end
+  end
 
-  assign second_write = head_write
-                     && wq_valid2
-                     && wq_desc2[3 +: LW] == head_local
-                     && head_count[2:0] != 3'd7
-                     && !(head_hi ? hold_lo : hold_hi);
+  assign head_write   = |write_one;
+  assign second_write = |write_two;
 
   assign wq_pop = {second_write, head_write && !second_write};
 
-  assign write_lo      = head_hi ? second_write : head_write;
-  assign write_hi      = head_hi ? head_write : second_write;
+  assign write_lo = |(write_one & ~free_hi) || |(write_two & free_hi);
+  assign write_hi = |(write_one & free_hi) || |(write_two & ~free_hi);
+
   assign write_slot_lo = head_wptr[2:1] + {1'b0, head_wptr[0]};
 
   // read steering
@@ -133,7 +157,7 @@ module sched_bank #(
 
   assign sram_hi_ce    = write_hi || read_hi;
   assign sram_hi_addr  = read_hi ? 8'(next_addr_q) : 8'({head_local, head_wptr[2:1]});
-  assign sram_hi_wdata = head_hi ? wq_desc : wq_desc2;
+  assign sram_hi_wdata = head_lo ? wq_desc2 : wq_desc;
 
   sched_sram_256x128 u_sram_lo (
     .clk   (gclk),
@@ -158,10 +182,14 @@ module sched_bank #(
 
   always_comb begin
     for (int i = 0; i < DESTS_PER_BANK; i++) begin
-      take[i] = read_commit && local_index == LW'(i);
+      take[i]        = read_commit && local_index == LW'(i);
+      count_base[i]  = count[i] - {3'b0, take[i]};
+      count_plus1[i] = count_base[i] + 4'd1;
+      count_plus2[i] = count_base[i] + 4'd2;
     end
   end
 
+  // the write decision of each destination only selects among counts formed before it
   always_ff @(posedge gclk) begin
     for (int i = 0; i < DESTS_PER_BANK; i++) begin
       if (rst) begin
@@ -169,22 +197,25 @@ module sched_bank #(
         wptr[i]  <= '0;
         rptr[i]  <= '0;
       end else begin
-        if (head_local == LW'(i)) begin
-          wptr[i] <= wptr[i] + {1'b0, wq_pop};
+        if (write_two[i]) begin
+          count[i] <= count_plus2[i];
+          wptr[i]  <= wptr[i] + 3'd2;
+        end else if (write_one[i]) begin
+          count[i] <= count_plus1[i];
+          wptr[i]  <= wptr[i] + 3'd1;
+        end else begin
+          count[i] <= count_base[i];
         end
         if (take[i]) begin
           rptr[i] <= rptr[i] + 3'd1;
         end
-        count[i] <= count[i]
-                  + (head_local == LW'(i) ? {2'b0, wq_pop} : 4'd0)
-                  - {3'b0, take[i]};
       end
     end
   end
 
   // local index of the current phase
   assign start_group = LW'(rank[8:3] % DESTS_PER_BANK);
-  assign start_local = rank[2:0] <= 3'(BANK)                   ? start_group :
+  assign start_local = int'(rank[2:0]) <= BANK                   ? start_group :
                        start_group == LW'(DESTS_PER_BANK - 1) ? '0 :
                                                                 start_group + 1'b1;
 

@@ -41,15 +41,16 @@ module sched_ingress #(
   logic         in_last;
   logic [3:0]   in_present;
   logic [3:0]   in_drop;
+  logic [7:0]   in_lane_bank [4];
 
   // skid entry behind it
   logic         hold_valid;
   logic [511:0] hold_data;
   logic [3:0]   hold_present;
+  logic [7:0]   hold_lane_bank [4];
 
   logic         head_valid;
   logic [511:0] head_data;
-  logic [3:0]   head_present;
   logic         move;
   logic         in_moved;
   logic         hold_moved;
@@ -58,18 +59,22 @@ module sched_ingress #(
   logic         in_valid_next;
   logic         ready_next;
 
-  // write queues
-  logic [127:0] entry  [8][4];
-  logic [1:0]   wr_ptr [8];
-  logic [1:0]   rd_ptr [8];
-  logic [2:0]   occ    [8];
+  // write queues, entry 0 at the head
+  logic [127:0] entry      [8][4];
+  logic [2:0]   occ        [8];
 
-  logic [7:0]   lane_bank [4];
-  logic [1:0]   lane_rank [4][8];
-  logic [2:0]   need      [8];
+  logic [7:0]   lane_bank  [4];
+  logic [1:0]   lane_rank  [4][8];
+  logic [2:0]   need       [8];
   logic [7:0]   room;
-  logic [3:0]   lane_hit  [8][4];
-  logic [1:0]   pop       [8];
+  logic [3:0]   land       [8][4];
+  logic [1:0]   pop        [8];
+  logic [2:0]   occ_pushed [8];
+  logic [3:0]   shift_one  [8];
+  logic [3:0]   shift_two  [8];
+  logic [3:0]   load       [8];
+  logic [3:0]   take_lane  [8][4];
+  logic [127:0] entry_next [8][4];
 
   // unit clock gate
   always_comb begin
@@ -99,25 +104,28 @@ module sched_ingress #(
     end
   end
 
-  // lane decode
+  // lane decode, for the input register and the skid entry apart
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_present[i] = &in_keep[16*i +: 16];
       in_drop[i]    = in_present[i] && {1'b0, in_data[128*i +: 9]} >= 10'(N);
+      for (int b = 0; b < 8; b++) begin
+        in_lane_bank[i][b]   = in_present[i]
+                            && {1'b0, in_data[128*i +: 9]} < 10'(N)
+                            && in_data[128*i +: 3] == 3'(b);
+        hold_lane_bank[i][b] = hold_present[i]
+                            && {1'b0, hold_data[128*i +: 9]} < 10'(N)
+                            && hold_data[128*i +: 3] == 3'(b);
+      end
     end
   end
 
-  assign head_valid   = hold_valid || in_valid;
-  assign head_data    = hold_valid ? hold_data : in_data;
-  assign head_present = hold_valid ? hold_present : in_present;
+  assign head_valid = hold_valid || in_valid;
+  assign head_data  = hold_valid ? hold_data : in_data;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      for (int b = 0; b < 8; b++) begin
-        lane_bank[i][b] = head_present[i]
-                       && {1'b0, head_data[128*i +: 9]} < 10'(N)
-                       && head_data[128*i +: 3] == 3'(b);
-      end
+      lane_bank[i] = hold_valid ? hold_lane_bank[i] : in_lane_bank[i];
     end
   end
 
@@ -191,26 +199,53 @@ module sched_ingress #(
 
   assign last_accepted = in_new && in_last;
 
-  // write queues, lanes to one bank in lane order
+  // queue positions that each lane lands on, counted before the pop
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      pop[b] = wq_pop[2*b +: 2];
-      for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 4; i++) begin
-          lane_hit[b][k][i] = move
-                           && lane_bank[i][b]
-                           && wr_ptr[b] + lane_rank[i][b] == 2'(k);
+      for (int i = 0; i < 4; i++) begin
+        for (int m = 0; m < 4; m++) begin
+          land[b][i][m] = lane_bank[i][b] && occ[b] + {1'b0, lane_rank[i][b]} == 3'(m);
         end
       end
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // shift by the bank's pop, which arrives late and only reaches the selects
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      pop[b]        = wq_pop[2*b +: 2];
+      occ_pushed[b] = occ[b] + (move ? need[b] : 3'd0);
+      for (int k = 0; k < 4; k++) begin
+        shift_one[b][k] = pop[b][0] && occ[b] > 3'(k + 1);
+        shift_two[b][k] = pop[b][1] && occ[b] > 3'(k + 2);
+        load[b][k]      = pop[b] != 2'd0 || occ[b] <= 3'(k);
+        for (int i = 0; i < 4; i++) begin
+          take_lane[b][k][i] = !pop[b][0] && !pop[b][1] && land[b][i][k];
+          if (k < 3) begin
+            take_lane[b][k][i] = take_lane[b][k][i] || pop[b][0] && land[b][i][k + 1];
+          end
+          if (k < 2) begin
+            take_lane[b][k][i] = take_lane[b][k][i] || pop[b][1] && land[b][i][k + 2];
+          end
+        end
+      end
+    end
+  end
+
+  // an entry left empty takes any value
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 4; k++) begin
+        entry_next[b][k] = '0;
+        if (k < 3 && shift_one[b][k]) begin
+          entry_next[b][k] = entry[b][k + 1];
+        end
+        if (k < 2 && shift_two[b][k]) begin
+          entry_next[b][k] = entry[b][k + 2];
+        end
         for (int i = 0; i < 4; i++) begin
-          if (lane_hit[b][k][i]) begin
-            entry[b][k] <= head_data[128*i +: 128];
+          if (take_lane[b][k][i]) begin
+            entry_next[b][k] = entry_next[b][k] | head_data[128*i +: 128];
           end
         end
       end
@@ -219,14 +254,24 @@ module sched_ingress #(
 
   always_ff @(posedge gclk) begin
     for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (load[b][k]) begin
+          entry[b][k] <= entry_next[b][k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 8; b++) begin
       if (rst) begin
-        wr_ptr[b] <= '0;
-        rd_ptr[b] <= '0;
-        occ[b]    <= '0;
+        occ[b] <= '0;
+      end else if (pop[b][1]) begin
+        occ[b] <= occ_pushed[b] - 3'd2;
+      end else if (pop[b][0]) begin
+        occ[b] <= occ_pushed[b] - 3'd1;
       end else begin
-        wr_ptr[b] <= wr_ptr[b] + (move ? need[b][1:0] : 2'd0);
-        rd_ptr[b] <= rd_ptr[b] + pop[b];
-        occ[b]    <= occ[b] + (move ? need[b] : 3'd0) - {1'b0, pop[b]};
+        occ[b] <= occ_pushed[b];
       end
     end
   end
@@ -235,8 +280,8 @@ module sched_ingress #(
     for (int b = 0; b < 8; b++) begin
       wq_valid[b]            = occ[b] != 3'd0;
       wq_valid2[b]           = occ[b] > 3'd1;
-      wq_desc[128*b +: 128]  = entry[b][rd_ptr[b]];
-      wq_desc2[128*b +: 128] = entry[b][rd_ptr[b] + 2'd1];
+      wq_desc[128*b +: 128]  = entry[b][0];
+      wq_desc2[128*b +: 128] = entry[b][1];
     end
   end
 

@@ -57,6 +57,7 @@ module sched_regs_core #(
   logic        status_step_q;
   logic        ledger_wait_q;
   logic        respond_q;
+  logic        clear_q;
   logic [2:0]  status_index;
   logic [31:0] status_word;
 
@@ -155,14 +156,24 @@ module sched_regs_core #(
 
   // response
   // data is zero for START and for an error, so the fabric side can pass it on unmasked
+  // the clear follows the request edge by a cycle, so the edge drives only a few flops
+  always_ff @(posedge clk) begin
+    clear_q <= req_edge;
+  end
+
   always_ff @(posedge clk) begin
     if (req_edge) begin
-      response_data  <= 32'd0;
       response_error <= req_start && !startable;
-    end else if (status_step_q) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_step_q) begin
       response_data <= status_word;
     end else if (ledger_wait_q && ledger_rd_ack) begin
       response_data <= {4'd0, ledger_rd_data};
+    end else if (clear_q) begin
+      response_data <= 32'd0;
     end
   end
 

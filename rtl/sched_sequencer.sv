@@ -32,7 +32,7 @@ module sched_sequencer #(
 
   output logic            adv,
   output logic            adv_q,
-  output logic            adv_window,
+  output logic [7:0]      adv_window,
   output logic [7:0]      rd_go,
   output logic [7:0]      rd_go_late,
   output logic [3*8-1:0]  rd_rail,
@@ -92,6 +92,7 @@ module sched_sequencer #(
   // advance decision
   logic          window_q;
   logic          window_d;
+  logic [7:0]    bank_window_q;
   logic [1:0]    holdoff_q;
   logic [7:0]    rail_ok_q;
   logic [7:0]    first_slot_q;
@@ -196,9 +197,23 @@ module sched_sequencer #(
   assign dropped_cpl  = dropped_cpl_q;
   assign dropped_desc = dropped_desc_q;
 
+  // credit returns
+  // the returns are registered again here, so that the wire from the rail band has a cycle of its own
+  logic [7:0]     credit_valid_in_q;
+  logic [4*8-1:0] credit_count_in_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_valid_in_q <= '0;
+      credit_count_in_q <= '0;
+    end else begin
+      credit_valid_in_q <= credit_valid_q;
+      credit_count_in_q <= credit_count_q;
+    end
+  end
+
   // credits, tags and entries
   // the debit and the reservations land a cycle after the advance, which the four-cycle phase hides
-  // the return comes from the far rail band, so only a four-bit add and a carry select follow it
   logic [16:0] credit_left [8];
   logic [12:0] credit_left_up [8];
   logic [4:0]  credit_low [8];
@@ -216,7 +231,7 @@ module sched_sequencer #(
       if (reserve[r][1]) debit[r] = {cost_q, 1'b0};
       credit_left[r]       = {1'b0, credit_q[r]} - 17'(debit[r]);
       credit_left_up[r]    = credit_left[r][16:4] + 13'd1;
-      credit_low[r]        = {1'b0, credit_left[r][3:0]} + {1'b0, credit_valid_q[r] ? credit_count_q[4*r +: 4] : 4'd0};
+      credit_low[r]        = {1'b0, credit_left[r][3:0]} + {1'b0, credit_valid_in_q[r] ? credit_count_in_q[4*r +: 4] : 4'd0};
       credit_sum[r]        = credit_low[r][4] ? {credit_left_up[r], credit_low[r][3:0]} : {credit_left[r][16:4], credit_low[r][3:0]};
       spare_tags_sum[r]    = {1'b0, spare_tags_q[r]} + 9'(tag_free_valid[2*r]) + 9'(tag_free_valid[2*r+1]) - 9'(reserve[r]);
       spare_entries_sum[r] = {1'b0, spare_entries_q[r]} + 4'(desc_accepted_q[r]) - 4'(reserve[r]);
@@ -346,14 +361,16 @@ module sched_sequencer #(
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      adv_q      <= 1'b0;
-      rd_go_late <= '0;
-      window_q   <= 1'b0;
+      adv_q         <= 1'b0;
+      rd_go_late    <= '0;
+      window_q      <= 1'b0;
+      bank_window_q <= '0;
       holdoff_q  <= '0;
     end else begin
-      adv_q      <= adv;
-      rd_go_late <= {8{adv}} & late_slot_q;
-      window_q   <= window_d;
+      adv_q         <= adv;
+      rd_go_late    <= {8{adv}} & late_slot_q;
+      window_q      <= window_d;
+      bank_window_q <= {8{window_d}};
       if (adv) begin
         holdoff_q <= 2'd3;
       end else if (holdoff_q != 2'd0) begin
@@ -362,7 +379,8 @@ module sched_sequencer #(
     end
   end
 
-  assign adv_window = window_q;
+  // one copy of the window per bank, because the banks span the die
+  assign adv_window = bank_window_q;
 
   // phase number
   always_ff @(posedge gated_clk) begin
