@@ -4,6 +4,11 @@ load_stage chains
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# the placed netlist still has synthesis' ripple adders and unsized drivers into the macro pins
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -7,8 +7,10 @@ module sched_rebalancer (
   input  logic [7:0]      held_up,
   input  logic [7:0]      one_bank,
   input  logic            evaluate,
+  input  logic [2:0]      rank,
   output logic            move,
   output logic [2:0]      move_from,
+  output logic [2:0]      move_bank,
   output logic [2:0]      move_to,
   output logic [2:0]      moves,
   output logic [16*8-1:0] holdup_status
@@ -36,11 +38,22 @@ module sched_rebalancer (
   logic [15:0] spread_q;
   logic [2:0]  from_q;
   logic [2:0]  to_q;
+  logic [2:0]  bank_q;
+  logic        moved_q;
 
   // hold-up counts
+  // the counts clear a cycle after the move, while no advance is due, so the move drives only the owner map
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_q <= 1'b0;
+    end else begin
+      moved_q <= move;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
-      if (rst || start || move) begin
+      if (rst || start || moved_q) begin
         holdup_q[r] <= '0;
       end else if (held_up[r] && holdup_q[r] != 16'hffff) begin
         holdup_q[r] <= holdup_q[r] + 16'd1;
@@ -100,6 +113,7 @@ module sched_rebalancer (
     spread_q <= max_count - min_count;
     from_q   <= max_rail;
     to_q     <= min_rail;
+    bank_q   <= rank + max_rail;
   end
 
   // move decision
@@ -113,6 +127,7 @@ module sched_rebalancer (
 
   assign move      = evaluate_q && enable && moves_q < 3'd4 && spread_q > threshold;
   assign move_from = from_q;
+  assign move_bank = bank_q;
   assign move_to   = to_q;
 
   always_ff @(posedge clk) begin

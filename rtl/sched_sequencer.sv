@@ -261,8 +261,6 @@ module sched_sequencer #(
   // settings and owner map
   // a move lands at the end of the second cycle after its advance, after the banks have tagged that phase's reads
   // and before the next phase's slots are registered
-  assign moved_bank = rank_q + move_from;
-
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       rank_q       <= '0;
@@ -405,8 +403,10 @@ module sched_sequencer #(
     .held_up       (held_up),
     .one_bank      (has_first_q & ~has_second_q),
     .evaluate      (adv_q),
+    .rank          (rank_q),
     .move          (move),
     .move_from     (move_from),
+    .move_bank     (moved_bank),
     .move_to       (move_to),
     .moves         (moves),
     .holdup_status (holdup_status)
