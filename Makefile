@@ -114,3 +114,8 @@ equiv: $(BUILD)/placed.v
 equiv-synth: $(NETLIST)
 	$(call equiv_job,$(EQUIV_DIR)/synth,$(NETLIST),$(BUILD)/synth/hints)
 	$(call prove_equal,$(EQUIV_DIR)/synth)
+
+# project checks
+.PHONY: check
+check:
+	scripts/check.sh

@@ -18,6 +18,7 @@ puts $report [format "setup wns %.1f ps" [sta::worst_slack -max]]
 puts $report [format "setup tns %.1f ps" [sta::total_negative_slack -max]]
 puts $report [format "hold wns %.1f ps" [sta::worst_slack -min]]
 close $report
+check_setup -verbose > $build_dir/placed_checks.rpt
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/placed_paths.rpt

@@ -3,3 +3,6 @@ synth-d64,2026-12-25,b3c45d5,synthesis,64,108308,,,,,,,first full synthesis; 227
 synth-d32,2026-12-25,b3c45d5,synthesis,32,92641,,,,,,,sizing trial; 20132 registers
 synth-d16,2026-12-25,b3c45d5,synthesis,16,83855,,,,,,,sizing trial; 18799 registers; chosen
 place-d64,2026-12-25,b3c45d5,detailed placement,64,132544,-374.3,-102860,-9.9,,,77663,ideal clocks at SS; worst path ingress read pointer to bank 5 lo write data
+place-d16-base,2026-12-25,3ff1eb2,detailed placement,16,105487,-284.5,-38358,-9.0,,,71330,ideal clocks at SS; ingress write queue to bank write data through nine buffers
+place-d16-regions,2026-12-25,01b6201~,detailed placement,16,114597,-708.7,-20124,-9.0,,,72059,registers placed in data-flow regions; sequencer credit adder pulled into the rail band
+place-d16-repair,2026-12-25,50c7b33,detailed placement,16,107228,-46.5,-46.5,-8.8,,,72059,setup repair at placement; one endpoint fails (bank 3 lo write data); SLVT 8.9%

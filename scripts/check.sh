@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# the test command: each step is counted, and the last line gives the tally
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAILED"
+    fi
+}
+
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run signoff/kahala_sched.toml "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 40 "$log"
+    return $status
+}
+
+mkdir -p build/logs
+step lock signoff lock
+step function signoff_verdict build/logs/function.log --only "${SIGNOFF_ONLY:-lock,design,bench}"
+step place make place
+step flow-timing python3 scripts/flow_gate.py build/kahala_sched/placed_timing.rpt --checks setup
+step flow-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/flow_gate/placed_timing.rpt --pending tests/cases/flow_gate/pending'
+step floorplan make check-floorplan
+step floorplan-bad-case make check-floorplan-bad
+step early signoff_verdict build/logs/early.log --early build/kahala_sched/placed.def
+step equivalence make equiv
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
