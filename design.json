@@ -56,8 +56,20 @@
     ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready_stall",
+      "+test=idle_credits",
+      "+test=completion_burst",
+      "+test=rebalance",
+      "+test=move_pool",
+      "+test=one_destination",
+      "+test=core_reset",
+      "+test=drain",
+      "+test=resets",
+      "+test=errors",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
