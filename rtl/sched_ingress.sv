@@ -138,7 +138,7 @@ module sched_ingress #(
         lane_rank[i][b] = need[b][1:0];
         need[b]         = need[b] + {2'b0, lane_bank[i][b]};
       end
-      room[b] = need[b] + occ[b] <= 3'd4;
+      room[b] = {1'b0, need[b]} + {1'b0, occ[b]} <= 4'd4;
     end
   end
 
