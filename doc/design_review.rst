@@ -22,17 +22,17 @@ First review
      - A rail holds ``rail_desc_ready`` low. Advances 4 and 8 cycles apart see room in a two-entry buffer, because chunks land 4 to 5 cycles after their advance, and the third chunk arrives at a full buffer. Tags taken at arrival fail alike, and a two-bank rail issues its second chunk without credit.
      - high
      - The advance debits credit and reserves a tag and a buffer entry by count for every chunk of the phase.
-     - ``stall``: one rail's ready low for 40 cycles in mid-traffic, no descriptor lost or repeated, tags unique
+     - ``ready_stall``: one rail's ready low for 40 cycles and for long in mid-traffic, no descriptor lost or repeated, tags unique
    * - R2
      - The sequencer's clock stops after the last phase. Credits returned 10 to 60 cycles later are lost, since the credit port has no ready, and later exchanges run short until no phase can advance. Completions into a stopped tracker are lost too. A wake from the pin to a gate near the root misses timing by about 85 ps.
      - high
      - Credit and completion inputs are registered beside their pins on never-gated leaves, and every consumer's gate opens from those registers a cycle later.
-     - ``idle_wake``: credits and completions, spurious ones too, after the exchange has gone idle, then the next exchange at full rate; setup at sign-off on the input paths
+     - ``idle_credits``: credits and completions, spurious and repeated ones too, after the exchange has gone idle, then the next exchange at full rate; setup at sign-off on the input paths
    * - R3
      - Eight completions in eight cycles for one bank need 16 port cycles of the single-port 64x28 ledger, and completions have no ready. After a move two rails update one bank in the same cycle.
      - high
      - A 128-bit done vector per rail, and a drain that reads the outstanding entry, updates the ledger at one update every two cycles per bank and only then frees the tag. A two-port ledger was not taken, because the statement of work fixes the 64x28 ledger.
-     - ``burst``: 128 completions at once on one rail, and two rails updating one bank after a move, with the ledger compared against the model
+     - ``completion_burst``: 128 completions at once on one rail; ``rebalance``: two rails updating one bank after a move; the ledger compared against the model in both
    * - R4
      - Completion counts measure latency, not rate. A rail with longer completions trails, triggers a move, every phase becomes two slots, the rate halves and moves cascade.
      - high
@@ -42,7 +42,7 @@ First review
      - A host posting one destination at a time writes all its slots into one SRAM, at half the rails' rate.
      - medium
      - The bank's two SRAMs are split by slot, each with its own write bus, so one destination's beat is written two a cycle. Posting in schedule order is the rule for full rate.
-     - ``workload`` prints the rate; ``one_dest`` posts one destination at a time and checks correctness
+     - ``workload`` prints the rate; ``one_destination`` posts one destination at a time, with full queues, and checks correctness
    * - R6
      - With every rail idle and holding its pool, a core reset alone clears the counters, credits returned in reset are ignored, and no phase advances again.
      - high
@@ -57,7 +57,7 @@ First review
      - The last beat is accepted after every earlier chunk has completed, sits in the skid buffer with no queue full and no tag out, and done is reported early.
      - medium
      - Done needs ``host_tlast`` accepted and an outstanding count of zero.
-     - ``exchange``: a last beat after all earlier completions, done waits for its chunks
+     - ``drain``: a last beat after all earlier completions, done waits for its chunks
    * - R9
      - At 56% the core is about 327 um wide, and eight banks with 8 um channels need 331.5 um. The 33.6 um outstanding table does not fit a 20 um rail band.
      - high
@@ -102,24 +102,24 @@ These cases were found by reading the plan, and were then run on the design.
      - Exchange B is posted while exchange A drains, mixes with A's settings and count, and done is lost or early.
      - high
      - ``host_tready`` is low outside RUN, START is accepted only in IDLE and DONE, and START clears the record of ``host_tlast``.
-     - ``exchange``: posting before START and after the last beat is held off, and START is refused while running
+     - ``idle_credits``: the stream is closed before the first START and between exchanges; ``drain``: START refused in CLEAR, RUN and DRAIN, and the stream closed after the last beat until the next START
    * - S3
      - Nothing clears the ledger SRAMs, so counts start from power-up or earlier exchanges.
      - medium
      - Every accepted START clears all 64 entries of each ledger before any update or read, and counts are per exchange.
-     - ``exchange``: two exchanges, the second ledger checked against its own chunks only
+     - ``registers``: every ledger entry reads zero after START; ``completion_burst`` and ``rebalance``: ledgers compared against the model's per-exchange counts
    * - S4
      - After a move a rail with two banks needs credit for two chunks at once. A pool of 96 credits at a cost of 64 never covers it, and every rail stops.
      - high
      - A two-bank rail whose credit covers one chunk issues one, taking its banks in turn, and the other destination waits for its next round.
-     - ``rebalance``: cost 64 with a pool of 96 after a move, traffic continues
+     - ``move_pool``: cost 64 with a pool of 96 after a move, traffic continues
    * - S5
      - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
      - medium
      - Assertion and release both pass a two-flop synchronizer without asynchronous clear, whose output is timed as an ordinary path, and the minimum reset length includes it.
-     - ``reset_min``: each reset at its minimum length, alone and together; sign-off timing of the reset fan-out
+     - ``resets``: each reset at its minimum length, alone and together, and in each cycle of a core access; sign-off timing of the reset fan-out
    * - S6
      - With three output-buffer entries, a rail that owns two banks frees its first entry of a phase in cycle 6, so the next advance waits until then and every phase of every rail stretches to six cycles.
      - high
      - The output buffer has four entries.
-     - ``rebalance``: issue interval of the one-bank rails after a move
+     - ``move_pool``: issue interval of the one-bank rails after a move
