@@ -119,3 +119,36 @@ equiv-synth: $(NETLIST)
 .PHONY: check
 check:
 	scripts/check.sh
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(patsubst %,$(PLATFORM)/lef/%.lef,fakeram_256x128 fakeregfile_128x64 fakeram7_64x28)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final gds
+cts: $(BUILD)/cts_repaired.odb
+route: $(BUILD)/routed.odb
+final: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
+
+$(BUILD)/cts.odb: $(call output_stamp,placed.odb) $(call source_stamps,flow/cts.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$(call layout_stage,cts)
+
+$(BUILD)/cts_repaired.odb: $(call output_stamp,cts.odb) $(call source_stamps,flow/cts_repair.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$(call layout_stage,cts_repair)
+
+$(BUILD)/global_route.odb: $(call output_stamp,cts_repaired.odb) $(call source_stamps,flow/global_route.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$(call layout_stage,global_route)
+
+$(BUILD)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(BUILD)/routed.odb: $(call output_stamp,global_route.odb) $(call source_stamps,flow/detail_route.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$(call layout_stage,detail_route)
+
+$(FINAL)/$(TOP).def: $(call output_stamp,routed.odb) $(call source_stamps,flow/final.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$(call layout_stage,final)
+
+$(FINAL)/$(TOP).gds: $(call output_stamp,final/$(TOP).def) $(call source_stamps,flow/merge_gds.py)
+	klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(FINAL)/$(TOP).def \
+		-rd top_name=$(TOP) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
+		-rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }

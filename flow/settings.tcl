@@ -97,3 +97,59 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
 set place_density 0.62
+
+# clock tree, routing and final views
+
+# corners
+set corners {slow fast}
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+# the macros have one typical view, which serves both corners
+foreach master $macro_masters {
+    lappend fast_libs $lib_dir/$master.lib
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 45
+set clock_trunk_layers M6-M7
+set unit_clock_gate_pattern {*u_clock_gate.u_icg}
+set unit_gate_spacing 2.0
+set macro_clock_pins {clk wclk rclk}
+# macro clock pins lead their unit's registers by this window, in ps
+set macro_clock_lead {30 40}
+set macro_clock_candidates 6
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_delay 18
+set small_tree_buffer BUFx4_ASAP7_75t_L
+
+# timing repair after the tree
+set setup_margin 0
+set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set crossbar_layers {M4 M6}
+set crossbar_usage_limit 60.0
+
+# detailed route and fill
+# the placer asks for fillers of every threshold flavour in the rows
+set filler_masters {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+

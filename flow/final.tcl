@@ -1,0 +1,42 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corner_stage routed
+
+set block [ord::get_db_block]
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+save_stage final
+write_def $final_dir/$top.def
+
+# netlist without taps and fillers, which have no logic
+set physical {}
+set physical_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        dict set physical [$master getName] 1
+        incr physical_count
+    }
+}
+write_verilog -remove_cells [dict keys $physical] $final_dir/$top.v
+write_sdc $final_dir/$top.sdc
+
+# parasitics, one file a corner
+# the kit has one set of extraction rules, so both files hold the same values. Connection faults only warn,
+# so that a route with router violations left still gets its parasitics
+extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+foreach corner $corners {
+    write_spef $final_dir/${top}_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $final_dir/${top}_$corner.spef
+}
+
+set instances [llength [$block getInsts]]
+set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" {*}[timing_lines]]
+write_lines $build_dir/final.rpt $lines
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $build_dir/final.rpt
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $build_dir/final.rpt
+}
