@@ -6,9 +6,10 @@ estimate_parasitics -placement
 repair_design
 
 # setup repair
-# the placed netlist still has synthesis' ripple adders and unsized drivers into the macro pins
+# the placed netlist still has synthesis' ripple adders and unsized drivers into the macro pins,
+# and the margin stands for the wires and the clock tree to come
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -6,3 +6,5 @@ place-d64,2026-12-25,b3c45d5,detailed placement,64,132544,-374.3,-102860,-9.9,,,
 place-d16-base,2026-12-25,3ff1eb2,detailed placement,16,105487,-284.5,-38358,-9.0,,,71330,ideal clocks at SS; ingress write queue to bank write data through nine buffers
 place-d16-regions,2026-12-25,01b6201~,detailed placement,16,114597,-708.7,-20124,-9.0,,,72059,registers placed in data-flow regions; sequencer credit adder pulled into the rail band
 place-d16-repair,2026-12-25,50c7b33,detailed placement,16,107228,-46.5,-46.5,-8.8,,,72059,setup repair at placement; one endpoint fails (bank 3 lo write data); SLVT 8.9%
+place-d16-margin,2026-12-25,ae35d71,detailed placement,16,107203,-3.4,-5.6,-9.6,,,71327,setup repair with 15 ps margin; two endpoints in the register block's status select; SLVT 10.2%
+route-d16-first,2026-12-25,ae35d71,detailed route,16,113730,4.7,0,20.5,0,360,71327,first routed run; 9829 hold buffers; 360 router violations at rail 3 and 5 register-file pins and M8/M9; FF setup +191 hold +6.9
