@@ -342,7 +342,7 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses 
      - ``[19:0]`` chunks finished for destination ``d``, wrapping, ``[27:20]`` of them with ERROR set, saturating at 255
 
 Every address not listed reads as zero and ignores writes, with an OKAY response.
-A write to a read-only register is ignored with an OKAY response, and so is a read of START, with no wait.
+While LINK is 1, a write to a read-only register is ignored with an OKAY response, and so is a read of START, with no wait.
 LEDGER entries for destinations of N or more are unmapped.
 A LEDGER read in CLEAR returns zero at once, because every entry is being cleared to zero and the clear takes longer than the access limit.
 STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.

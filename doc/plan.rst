@@ -197,7 +197,9 @@ Rails
 Each rail has an output buffer of four entries, the first of which is the output register that drives ``rail_desc_data`` and ``rail_desc_valid`` directly.
 A descriptor is accepted in each cycle in which valid and ready are both high, and the next one is valid in the following cycle.
 Valid, once high, stays high with the data unchanged until accepted.
-Four entries let a rail with two banks issue two chunks in every four-cycle phase while ready is high, because the entries of one phase are accepted in cycles 5 and 6 and counted free again before the advance in cycle 12 needs them.
+Four entries keep every phase at four cycles when a rail owns two banks.
+Such a rail, with ready always high, issues two chunks in two phases of every three and one in the third: the entries of one phase are accepted in cycles 5 and 6, and the second is free for an advance only from cycle 9, after the advance in cycle 8, which then issues one chunk by the turn rule above.
+The rails with one bank keep their rate of one chunk every four cycles.
 
 When the descriptor enters the output buffer the rail allocates it the lowest-numbered free tag, writes the tag into field TAG of the descriptor, and writes the descriptor's first 64 bits into the rail's outstanding table at that tag.
 Tags are 7 bits, 128 per rail.
@@ -244,6 +246,7 @@ The move takes effect for the phase after that advance.
 
 A rail owns at most two banks.
 A rail that gave its bank away owns none until the next START.
+Each move takes two one-bank rails out of the comparison, so with eight rails the limit of four moves is reached only when every rail has given or received a bank.
 A rail with two banks issues from its original bank in the first slot and from the received bank in the second, so phases stay four cycles long.
 Chunks already issued on the old rail complete there.
 

@@ -282,12 +282,12 @@ module sched_bank #(
 
   // invariants
   for (genvar i = 0; i < DESTS_PER_BANK; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) count[i] <= 4'd8);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) count[i] <= 4'd8);
   end
 
-  assert property (@(posedge clk) disable iff (rst) rd_go |-> adv_window && next_ready);
-  assert property (@(posedge clk) disable iff (rst) !(rd_go_q && rd_go_late));
-  assert property (@(posedge clk) disable iff (rst) read_commit |-> nonempty[local_index]);
-  assert property (@(posedge clk) disable iff (rst) wq_valid2 |-> wq_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_go |-> adv_window && next_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_go_q && rd_go_late));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_commit |-> nonempty[local_index]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) wq_valid2 |-> wq_valid);
 
 endmodule

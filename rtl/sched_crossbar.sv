@@ -72,11 +72,11 @@ module sched_crossbar (
     for (genvar b = 0; b < 8; b++) begin : g_bank
       assign claims[b] = rd_valid[b] && rd_target[3*b +: 3] == 3'(r);
 
-      assert property (@(posedge clk) disable iff (rst) $past(rd_valid[b] && rd_target[3*b +: 3] == 3'(r), 2) |-> xb_valid[r]);
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(rd_valid[b] && rd_target[3*b +: 3] == 3'(r), 2) |-> xb_valid[r]);
     end
 
-    assert property (@(posedge clk) disable iff (rst) $onehot0(claims));
-    assert property (@(posedge clk) disable iff (rst) $onehot0(column[r]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(claims));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(column[r]));
   end
 
 endmodule

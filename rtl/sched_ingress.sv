@@ -287,10 +287,10 @@ module sched_ingress #(
 
   // invariants
   for (genvar b = 0; b < 8; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) occ[b] <= 3'd4);
-    assert property (@(posedge clk) disable iff (rst) {1'b0, wq_pop[2*b +: 2]} <= occ[b]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) occ[b] <= 3'd4);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) {1'b0, wq_pop[2*b +: 2]} <= occ[b]);
   end
 
-  assert property (@(posedge clk) disable iff (rst) hold_load |-> !hold_valid || hold_moved);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_load |-> !hold_valid || hold_moved);
 
 endmodule

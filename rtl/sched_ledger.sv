@@ -231,16 +231,16 @@ module sched_ledger #(
   );
 
   // invariants
-  a_one_grant : assert property (@(posedge clk) disable iff (rst)
+  a_one_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(update_grant));
 
-  a_grant_requested : assert property (@(posedge clk) disable iff (rst)
+  a_grant_requested : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (update_grant & ~request) == 8'd0);
 
-  a_no_grant_in_write : assert property (@(posedge clk) disable iff (rst)
+  a_no_grant_in_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_q |-> update_grant == 8'd0);
 
-  a_no_grant_in_clear : assert property (@(posedge clk) disable iff (rst)
+  a_no_grant_in_clear : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     clearing_q |-> update_grant == 8'd0 && !read_issue);
 
 endmodule

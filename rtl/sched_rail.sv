@@ -177,19 +177,19 @@ module sched_rail (
   assign desc_valid = occupied_q[0];
 
   // invariants
-  a_alloc_free : assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xb_valid |-> free_q[alloc_tag_q]);
 
-  a_freed_outstanding : assert property (@(posedge clk) disable iff (rst)
+  a_freed_outstanding : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tag_free_valid[0] |-> !free_q[tag_free_tag[6:0]]);
 
-  a_free_pair_distinct : assert property (@(posedge clk) disable iff (rst)
+  a_free_pair_distinct : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tag_free_valid[1] |-> !free_q[tag_free_tag[13:7]] && !(tag_free_valid[0] && tag_free_tag[13:7] == tag_free_tag[6:0]));
 
-  a_buffer_room : assert property (@(posedge clk) disable iff (rst)
+  a_buffer_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xb_valid |-> !occupied_q[3] || accept);
 
-  a_valid_held : assert property (@(posedge clk) disable iff (rst)
+  a_valid_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc_data));
 
 endmodule

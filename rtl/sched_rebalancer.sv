@@ -140,7 +140,7 @@ module sched_rebalancer (
 
   assign moves = moves_q;
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0(is_max) && $onehot0(is_min));
-  assert property (@(posedge clk) disable iff (rst) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(is_max) && $onehot0(is_min));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
 
 endmodule

@@ -314,14 +314,14 @@ module sched_regs #(
   );
 
   // handshake checks
-  bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst)
+  bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
     req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_threshold, held_rebalance}));
 
-  req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst)
+  req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
     $rose(req_q) |-> !ack_sync);
 
   // a core reset can leave a late acknowledge in the synchronizer, so this check rests while the link is down
-  ack_after_req : assert property (@(posedge fabric_clk) disable iff (fabric_rst || !link_up)
+  ack_after_req : assert property (@(posedge fabric_clk) disable iff ((fabric_rst || !link_up) !== 1'b0)
     $rose(ack_sync) |-> req_q);
 
 endmodule

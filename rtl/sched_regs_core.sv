@@ -183,10 +183,10 @@ module sched_regs_core #(
   end
 
   // handshake checks
-  one_access : assert property (@(posedge clk) disable iff (rst)
+  one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     req_edge |-> !(status_step_q || ledger_wait_q || respond_q || ack));
 
-  ledger_answer : assert property (@(posedge clk) disable iff (rst)
+  ledger_answer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ledger_rd_ack |-> ledger_wait_q);
 
 endmodule

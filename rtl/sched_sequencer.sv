@@ -414,15 +414,15 @@ module sched_sequencer #(
 
   // invariants
   for (genvar r = 0; r < 8; r++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) spare_tags_q[r] <= TAGS);
-    assert property (@(posedge clk) disable iff (rst) spare_entries_q[r] <= ENTRIES);
-    assert property (@(posedge clk) disable iff (rst) !spare_tags_sum[r][8] && !spare_entries_sum[r][3]);
-    assert property (@(posedge clk) disable iff (rst) !credit_left[r][16]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) spare_tags_q[r] <= TAGS);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) spare_entries_q[r] <= ENTRIES);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !spare_tags_sum[r][8] && !spare_entries_sum[r][3]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !credit_left[r][16]);
   end
 
-  assert property (@(posedge clk) disable iff (rst) outstanding_step_q[4] |-> outstanding_q >= 16'(5'(-outstanding_step_q)));
-  assert property (@(posedge clk) disable iff (rst) adv |-> !$past(adv) && !$past(adv, 2) && !$past(adv, 3));
-  assert property (@(posedge clk) disable iff (rst) rd_go_late != 8'd0 |-> adv_q);
-  assert property (@(posedge clk) disable iff (rst) (first_slot_q & late_slot_q) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding_step_q[4] |-> outstanding_q >= 16'(5'(-outstanding_step_q)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) adv |-> !$past(adv) && !$past(adv, 2) && !$past(adv, 3));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_go_late != 8'd0 |-> adv_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (first_slot_q & late_slot_q) == 8'd0);
 
 endmodule

@@ -250,19 +250,19 @@ module sched_tracker #(
     assign tag_free_tag[14*r +: 14]  = {7'd0, free_tag_q};
 
     // invariants
-    a_freed_outstanding : assert property (@(posedge clk) disable iff (rst)
+    a_freed_outstanding : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       free_valid_q |-> tag_outstanding[128*r + 32'(free_tag_q)]);
 
-    a_picked_outstanding : assert property (@(posedge clk) disable iff (rst)
+    a_picked_outstanding : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pick |-> tag_outstanding[128*r + 32'(pick_tag)]);
 
-    a_one_bank_grants : assert property (@(posedge clk) disable iff (rst)
+    a_one_bank_grants : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $onehot0(update_grant[8*r +: 8]));
 
-    a_grant_requested : assert property (@(posedge clk) disable iff (rst)
+    a_grant_requested : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       granted |-> head_valid_q && update_grant[8*r + 32'(head_q.bank)]);
 
-    a_second_behind_head : assert property (@(posedge clk) disable iff (rst)
+    a_second_behind_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       second_valid_q |-> head_valid_q);
   end
 
