@@ -32,7 +32,7 @@ signoff_verdict() {
 
 mkdir -p build/logs
 step lock signoff lock
-step function signoff_verdict build/logs/function.log --only "${SIGNOFF_ONLY:-lock,design,bench}"
+step function signoff_verdict build/logs/function.log --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
 step place make place
 step flow-timing python3 scripts/flow_gate.py build/kahala_sched/placed_timing.rpt --checks setup
 step flow-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/flow_gate/placed_timing.rpt --pending tests/cases/flow_gate/pending'
