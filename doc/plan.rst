@@ -402,6 +402,8 @@ Budgets
    * - credit and completion input
      - 440 ps from the pin to the input register beside it
 
+The block is one level with no hardened partition, so sign-off times the one flat layout and there is no timing join across levels.
+
 Clock tree
 ----------
 
