@@ -59,3 +59,31 @@ define prove_equal
 cd -P $(1) && rm -f open.txt && { $(EQUIV) --config job.yaml \
 	|| { status=$$?; $(EQUIV) open --config job.yaml open.txt > open.log 2>&1; tail -20 open.log; exit $$status; }; }
 endef
+
+# own checks in the simulator
+# the kit's cell models need the specify blocks off, which leaves every cell without delay
+SIM_NETLIST_FLAGS = -nospecify --threads $(NUM_THREADS) --seed 1
+
+# scan shift: file list, chain report, log
+define scan_shift_run
+$(SIM) sim -f $(1) scripts/scan_shift_tb.sv --top scan_shift_tb $(SIM_NETLIST_FLAGS) +chains=$(2) > $(3) 2>&1
+endef
+
+# four-state: file list, label, log
+# the RTL's assertions are left out, since from an unknown start they fire at the first edge, before reset has acted
+define four_state_run
+$(SIM) sim -f $(1) scripts/four_state_tb.sv --top four_state_tb $(SIM_NETLIST_FLAGS) --no-assert +label=$(2) > $(3) 2>&1
+endef
+
+# workload on the RTL for its windows: file list, bench list, log
+define workload_rtl_run
+$(SIM) sim -f $(1) -f $(2) --top kahala_sched_tb --timescale 1ns/1ps $(SIM_NETLIST_FLAGS) --x-initial 0 +test=workload \
+	> $(3) 2>&1
+endef
+
+# workload on a netlist with both windows dumped: file list, bench list, window plusargs, dump, log
+# the cells' flops start from random values, as the bench expects of a netlist, and the rest from unknown
+define workload_netlist_run
+$(SIM) sim -f $(1) -f $(2) scripts/power_dump.sv --top kahala_sched_tb --top power_dump --timescale 1ns/1ps \
+	$(SIM_NETLIST_FLAGS) -initreg random:1 +test=workload $(3) +power_vcd=$(4) > $(5) 2>&1
+endef
