@@ -119,7 +119,12 @@ equiv-synth: $(NETLIST)
 .PHONY: check
 check:
 	scripts/check.sh
-LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+
+# layout, clock tree to GDS
+# routing runs on more threads than the other stages; private keeps that from the stages before it
+ROUTE_THREADS ?= 8
+FINAL := $(BUILD)/final
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(SHIFT_SDC)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -152,3 +157,132 @@ $(FINAL)/$(TOP).gds: $(call output_stamp,final/$(TOP).def) $(call source_stamps,
 	klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(FINAL)/$(TOP).def \
 		-rd top_name=$(TOP) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
 		-rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
+
+# own checks: scan shift, four-state reset, idle power ratio and Vt mix
+CHECKS := $(BUILD)/checks
+ROUTED_NETLIST := $(FINAL)/$(TOP).v
+CELL_MODELS := $(PLATFORM)/verilog/stdcell
+MACRO_MODELS := $(wildcard macros/*.sv)
+POWER_LIB_DIR := $(PLATFORM)/lib/NLDM
+POWER_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(POWER_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib)) \
+	$(patsubst %,$(POWER_LIB_DIR)/%.lib,fakeram_256x128 fakeregfile_128x64 fakeram7_64x28)
+SLVT_LIMIT_PCT := 28
+IDLE_POWER_LIMIT_PCT := 15
+
+.PHONY: own-checks scan-shift scan-shift-routed scan-shift-bad four-state four-state-routed four-state-bad \
+	power-ratio power-ratio-bad vt-mix vt-mix-bad
+own-checks: scan-shift-routed four-state-routed power-ratio vt-mix
+
+$(ROUTED_NETLIST): $(FINAL)/$(TOP).def ;
+
+# the kit ships models for RVT alone; the LVT and SLVT cells behave the same under their own names
+$(CHECKS)/cells.f: $(wildcard $(CELL_MODELS)/*.v) $(MACRO_MODELS)
+	@mkdir -p $(CHECKS)/cells
+	for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+		for vt in L SL; do \
+			sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$model > $(CHECKS)/cells/$$(basename $$model | sed s/_RVT_/_$${vt}VT_/); \
+		done; \
+	done
+	ls $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v $(CHECKS)/cells/*.v $(MACRO_MODELS) > $@
+
+$(CHECKS)/bench.f: $(call source_stamps,design.json)
+	@mkdir -p $(dir $@)
+	python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print("\n".join(["+incdir+" + i for i in b["inc"]] + b["files"]))' > $@
+
+# scan shift
+scan-shift: $(BUILD)/placed.v $(CHECKS)/cells.f
+	echo $< | cat $(CHECKS)/cells.f - > $(CHECKS)/placed.f
+	$(call scan_shift_run,$(CHECKS)/placed.f,$(BUILD)/scan_chains.rpt,$(CHECKS)/scan_shift_placed.log) \
+		|| { grep '^scan shift' $(CHECKS)/scan_shift_placed.log; exit 1; }
+	grep '^scan shift: [0-9]* of' $(CHECKS)/scan_shift_placed.log
+
+scan-shift-routed: $(ROUTED_NETLIST) $(CHECKS)/cells.f
+	echo $< | cat $(CHECKS)/cells.f - > $(CHECKS)/routed.f
+	$(call scan_shift_run,$(CHECKS)/routed.f,$(BUILD)/scan_chains.rpt,$(CHECKS)/scan_shift_routed.log) \
+		|| { grep '^scan shift' $(CHECKS)/scan_shift_routed.log; exit 1; }
+	grep '^scan shift: [0-9]* of' $(CHECKS)/scan_shift_routed.log
+
+scan-shift-bad: $(BUILD)/placed.v $(CHECKS)/cells.f
+	sed -f tests/cases/scan_shift/broken_link.sed $< > $(CHECKS)/broken_link.v
+	! cmp -s $< $(CHECKS)/broken_link.v
+	echo $(CHECKS)/broken_link.v | cat $(CHECKS)/cells.f - > $(CHECKS)/broken_link.f
+	@if $(call scan_shift_run,$(CHECKS)/broken_link.f,$(BUILD)/scan_chains.rpt,$(CHECKS)/scan_shift_bad.log); then \
+		echo "the check passed a broken chain"; exit 1; \
+	else \
+		grep '^scan shift: [0-9]* of\|gives' $(CHECKS)/scan_shift_bad.log; echo "the check failed the broken chain, as it must"; \
+	fi
+
+# four-state reset, RTL and netlist
+four-state: $(BUILD)/synth/rtl.f $(BUILD)/placed.v $(CHECKS)/cells.f
+	cat $(CHECKS)/cells.f $(BUILD)/synth/rtl.f > $(CHECKS)/rtl.f
+	$(call four_state_run,$(CHECKS)/rtl.f,rtl,$(CHECKS)/four_state_rtl.log) || { grep '^four-state' $(CHECKS)/four_state_rtl.log; exit 1; }
+	grep '^four-state rtl' $(CHECKS)/four_state_rtl.log
+	echo $(BUILD)/placed.v | cat $(CHECKS)/cells.f - > $(CHECKS)/placed.f
+	$(call four_state_run,$(CHECKS)/placed.f,placed,$(CHECKS)/four_state_placed.log) \
+		|| { grep '^four-state' $(CHECKS)/four_state_placed.log; exit 1; }
+	grep '^four-state placed' $(CHECKS)/four_state_placed.log
+
+four-state-routed: $(ROUTED_NETLIST) $(CHECKS)/cells.f
+	echo $< | cat $(CHECKS)/cells.f - > $(CHECKS)/routed.f
+	$(call four_state_run,$(CHECKS)/routed.f,routed,$(CHECKS)/four_state_routed.log) \
+		|| { grep '^four-state' $(CHECKS)/four_state_routed.log; exit 1; }
+	grep '^four-state routed' $(CHECKS)/four_state_routed.log
+
+four-state-bad: $(BUILD)/synth/rtl.f $(CHECKS)/cells.f
+	rm -rf $(CHECKS)/no_reset && mkdir -p $(CHECKS)/no_reset
+	cp -r rtl $(CHECKS)/no_reset/
+	patch -s -d $(CHECKS)/no_reset -p1 < tests/cases/four_state/output_buffer_no_reset.patch
+	sed 's|^rtl/|$(CHECKS)/no_reset/rtl/|' $(BUILD)/synth/rtl.f | cat $(CHECKS)/cells.f - > $(CHECKS)/no_reset.f
+	@if $(call four_state_run,$(CHECKS)/no_reset.f,no-reset,$(CHECKS)/four_state_bad.log); then \
+		echo "the check passed an output buffer without reset"; exit 1; \
+	else \
+		grep '^four-state' $(CHECKS)/four_state_bad.log; echo "the check failed the output buffer without reset, as it must"; \
+	fi
+
+# idle power ratio, on the routed netlist with its parasitics
+$(CHECKS)/workload_rtl.log: $(BUILD)/synth/rtl.f $(CHECKS)/bench.f $(CHECKS)/cells.f
+	cat $(CHECKS)/cells.f $(BUILD)/synth/rtl.f > $(CHECKS)/rtl.f
+	$(call workload_rtl_run,$(CHECKS)/rtl.f,$(CHECKS)/bench.f,$@.part) || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(CHECKS)/windows.vcd: $(ROUTED_NETLIST) $(CHECKS)/workload_rtl.log $(CHECKS)/bench.f $(CHECKS)/cells.f scripts/power_dump.sv
+	echo $< | cat $(CHECKS)/cells.f - > $(CHECKS)/routed.f
+	$(call workload_netlist_run,$(CHECKS)/routed.f,$(CHECKS)/bench.f,$$(python3 scripts/power_windows.py --log $(CHECKS)/workload_rtl.log --plusargs),$@.part,$(CHECKS)/workload_routed.log) \
+		|| { tail -20 $(CHECKS)/workload_routed.log; exit 1; }
+	mv $@.part $@
+
+POWER_RUN = TOP=$(TOP) POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(ROUTED_NETLIST) POWER_SDC=$(FUNC_SDC) \
+	POWER_SPEF=$(wildcard $(FINAL)/$(TOP)_slow.spef) POWER_SCOPE=kahala_sched_tb/dut POWER_LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
+	sta -no_splash -threads $(NUM_THREADS) -exit scripts/power_ratio.tcl
+
+power-ratio: $(CHECKS)/windows.vcd
+	python3 scripts/power_windows.py --log $(CHECKS)/workload_routed.log --vcd $< --full $(CHECKS)/full.vcd --idle $(CHECKS)/idle.vcd
+	mkdir -p $(CHECKS)/power
+	POWER_OUTPUT=$(CHECKS)/power POWER_FULL_VCD=$(CHECKS)/full.vcd POWER_IDLE_VCD=$(CHECKS)/idle.vcd $(POWER_RUN) \
+		> $(CHECKS)/power_ratio.log 2>&1 || { grep '^power ratio' $(CHECKS)/power_ratio.log; tail -5 $(CHECKS)/power_ratio.log; exit 1; }
+	grep '^power ratio' $(CHECKS)/power_ratio.log
+
+power-ratio-bad: $(CHECKS)/windows.vcd
+	sed -f tests/cases/power_ratio/idle_at_full_load.sed $(CHECKS)/workload_routed.log > $(CHECKS)/workload_bad.log
+	python3 scripts/power_windows.py --log $(CHECKS)/workload_bad.log --vcd $< --full $(CHECKS)/bad_full.vcd \
+		--idle $(CHECKS)/bad_idle.vcd
+	mkdir -p $(CHECKS)/power_bad
+	@if POWER_OUTPUT=$(CHECKS)/power_bad POWER_FULL_VCD=$(CHECKS)/bad_full.vcd POWER_IDLE_VCD=$(CHECKS)/bad_idle.vcd $(POWER_RUN) \
+		> $(CHECKS)/power_ratio_bad.log 2>&1; then \
+		grep '^power ratio' $(CHECKS)/power_ratio_bad.log; echo "the check passed an idle window at full load"; exit 1; \
+	else \
+		grep '^power ratio' $(CHECKS)/power_ratio_bad.log; echo "the check failed an idle window at full load, as it must"; \
+	fi
+
+# Vt mix of the final layout
+vt-mix: $(FINAL)/$(TOP).def
+	tclsh scripts/vt_mix.tcl $< $(SLVT_LIMIT_PCT)
+
+vt-mix-bad:
+	@if tclsh scripts/vt_mix.tcl tests/cases/vt_mix/too_many_slvt.def $(SLVT_LIMIT_PCT); then \
+		echo "the check passed too many SLVT cells"; exit 1; \
+	else \
+		echo "the check failed too many SLVT cells, as it must"; \
+	fi

@@ -77,7 +77,7 @@ set_propagated_clock [all_clocks]
 
 # small trees
 # the builder can leave a clock of a few registers without a tree, which sign-off does not accept
-foreach port {core_clk fabric_clk} {
+foreach port $clock_ports {
     set net [[$block findBTerm $port] getNet]
     set buffered 0
     foreach iterm [$net getITerms] {
@@ -89,6 +89,116 @@ foreach port {core_clk fabric_clk} {
     }
 }
 detailed_placement
+
+# scan chains by clock leaf
+# the chains were stitched by location before the tree, which left neighbours on different leaves and their
+# shift paths short of hold. Each chain keeps its flops and its ends, and now takes them leaf by leaf.
+proc is_repeater {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# the scan input that a net reaches, directly or through the buffers and inverter pairs that repair put on it
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_repeater [$iterm getInst]]} continue
+        set load [scan_load [[[$iterm getInst] findITerm Y] getNet]]
+        if {$load ne ""} { return $load }
+    }
+    return ""
+}
+
+proc chain_flops {net} {
+    set flops {}
+    set load [scan_load $net]
+    while {$load ne ""} {
+        set flop [$load getInst]
+        lappend flops $flop
+        set load [scan_load [[$flop findITerm QN] getNet]]
+    }
+    return $flops
+}
+
+# the pin on a chain's last net that leads, through buffers and inverters alone, to its scan output
+proc chain_tail {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return $bterm }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![is_repeater $inst]} continue
+        if {[chain_tail [[$inst findITerm Y] getNet] $port] ne ""} { return $iterm }
+    }
+    return ""
+}
+
+proc leaf_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr changes }
+        set previous $leaf
+    }
+    return $changes
+}
+
+set chain_lines {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set flops [chain_flops [[$block findBTerm scan_in\[$chain\]] getNet]]
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    set tail [chain_tail [[[lindex $flops end] findITerm QN] getNet] scan_out\[$chain\]]
+    set before [leaf_changes $flops]
+
+    # leaves in the order of their flops' mean place along the old chain
+    set leaves {}
+    set index 0
+    foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+        incr index
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+        set sum [tcl::mathop::+ 0 {*}[lmap member $members { lindex $member 0 }]]
+        lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 0 $ranked] {
+        foreach member [lindex $group 1] { lappend ordered [lindex $member 1] }
+    }
+
+    set previous $head
+    foreach flop $ordered {
+        set scan_in [$flop findITerm SI]
+        $scan_in disconnect
+        $scan_in connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    lappend chain_lines [format "chain %2d %5d flops on %4d leaves, %5d leaf changes before, %4d after" \
+        $chain [llength $ordered] [dict size $leaves] $before [leaf_changes [chain_flops $head]]]
+}
+
+# repeaters that served only the old links
+set removed 0
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set swept 1
+    }
+}
+lappend chain_lines "$removed repeaters of the old links removed"
+write_lines $build_dir/scan_order.rpt $chain_lines
 estimate_parasitics -placement
 
 proc rise_arrival {pin corner} {
@@ -109,7 +219,7 @@ proc clock_subtree {net} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} continue
+            if {[$master isBlock] || [string match macro_clock_* [[$iterm getInst] getName]]} continue
             if {[string match BUF* [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -138,25 +248,15 @@ proc distance {iterm inst} {
     from_dbu [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# macro clock pins onto their unit's register tree
-# each pin gets a buffer of its own beside the macro, fed from the branch whose arrival leads the unit's
-# registers by the window; that turns most of the macros' input hold into setup margin on their address
-# and data paths
-lassign $macro_clock_lead lead_least lead_most
-set lead_middle [expr {($lead_least + $lead_most) / 2.0}]
+# macro clock buffers
+# each pin gets a buffer of its own beside the macro, legalized before its branch is picked: the channels have
+# no rows, and a buffer moved out of one after the choice would miss the lead
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set macro_lines {}
-set misses 0
+set macro_buffers {}
 set index 0
 foreach item $macro_clocks {
-    lassign $item pin unit_net
-    lassign [clock_subtree $unit_net] nets registers
-    set sample [lrange $registers 0 63]
-    set registers_slow [mean_arrival $sample slow]
-    set target [expr {$registers_slow - $lead_middle}]
-
-    set macro [$pin getInst]
-    set box [$macro getBBox]
+    set pin [lindex $item 0]
+    set box [[$pin getInst] getBBox]
     lassign [$pin getAvgXY] found pin_x pin_y
     set x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
@@ -166,8 +266,38 @@ foreach item $macro_clocks {
     $buffer_net setSigType CLOCK
     [$buffer findITerm Y] connect $buffer_net
     $pin connect $buffer_net
-    set input [$buffer findITerm A]
+    lappend macro_buffers $buffer
     incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# worst setup slack at the slow corner over a macro's data, address and control inputs
+proc macro_input_setup {macro} {
+    set worst ""
+    foreach iterm [$macro getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getName] in $::macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
+# macro clock pins onto their unit's register tree
+# each buffer is fed from the branch whose arrival leads the unit's registers by the window; that turns most of
+# the macros' input hold into setup margin on their address and data paths
+lassign $macro_clock_lead lead_least lead_most
+set lead_middle [expr {($lead_least + $lead_most) / 2.0}]
+set macro_lines {}
+set misses 0
+foreach item $macro_clocks buffer $macro_buffers {
+    lassign $item pin unit_net
+    lassign [clock_subtree $unit_net] nets registers
+    set sample [lrange $registers 0 63]
+    set registers_slow [mean_arrival $sample slow]
+    set target [expr {$registers_slow - $lead_middle}]
+    set input [$buffer findITerm A]
 
     set ranked {}
     foreach net $nets {
@@ -175,7 +305,7 @@ foreach item $macro_clocks {
             if {![$iterm isOutputSignal]} continue
             set arrival [rise_arrival [sta_pin $iterm] slow]
             if {$arrival eq ""} continue
-            set reach [distance $iterm $macro]
+            set reach [distance $iterm $buffer]
             lappend ranked [list [expr {abs($arrival + $macro_buffer_delay + 0.1 * $reach - $target)}] $net]
         }
     }
@@ -193,7 +323,6 @@ foreach item $macro_clocks {
     }
     $input connect [lindex $best 1]
 }
-detailed_placement
 estimate_parasitics -placement
 
 foreach item $macro_clocks {
@@ -206,9 +335,10 @@ foreach item $macro_clocks {
     set macro_fast [rise_arrival [sta_pin $pin] fast]
     set lead_slow [expr {$registers_slow - $macro_slow}]
     if {$lead_slow < $lead_least || $lead_slow > $lead_most} { incr misses }
-    lappend macro_lines [format "%-48s registers %6.1f / %6.1f  macro %6.1f / %6.1f  lead %5.1f / %5.1f ps" \
+    lappend macro_lines [format "%-48s registers %6.1f / %6.1f  macro %6.1f / %6.1f  lead %5.1f / %5.1f ps  input setup %6.1f ps" \
         "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
-        $registers_slow $registers_fast $macro_slow $macro_fast $lead_slow [expr {$registers_fast - $macro_fast}]]
+        $registers_slow $registers_fast $macro_slow $macro_fast $lead_slow [expr {$registers_fast - $macro_fast}] \
+        [macro_input_setup [$pin getInst]]]
 }
 lappend macro_lines "slow / fast; $misses of [llength $macro_clocks] macro clock pins outside the lead of $lead_least to $lead_most ps at the slow corner"
 

@@ -2,23 +2,6 @@ source flow/common.tcl
 source flow/corners.tcl
 load_corner_stage cts
 
-# instances added since a snapshot, by master
-proc snapshot {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
-    return $names
-}
-proc added_since {names} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $names [$inst getName]]} { dict incr masters [[$inst getMaster] getName] }
-    }
-    return $masters
-}
-proc total {masters} {
-    tcl::mathop::+ 0 {*}[dict values $masters]
-}
-
 estimate_parasitics -placement
 set lines [list "after the tree" {*}[timing_lines]]
 
@@ -28,19 +11,25 @@ estimate_parasitics -placement
 lappend lines "after setup repair" {*}[timing_lines]
 
 # hold at macro inputs, with delay cells
-# a hold exception keeps every other end out of this pass, and is taken off for the next one
+# a hold exception in both modes keeps every other end out of this pass, and is taken off for the next one
 set register_ends {}
 foreach pin [all_registers -data_pins] {
     if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend register_ends $pin }
 }
-set_false_path -hold -to $register_ends
-set_false_path -hold -to [all_outputs]
+foreach mode {shift func} {
+    set_mode $mode
+    set_false_path -hold -to $register_ends
+    set_false_path -hold -to [all_outputs]
+}
 unset_dont_use $hold_delay_cells
 set names [snapshot]
 repair_timing -hold -hold_margin $hold_margin
 set macro_hold [added_since $names]
-unset_path_exceptions -hold -to $register_ends
-unset_path_exceptions -hold -to [all_outputs]
+foreach mode {shift func} {
+    set_mode $mode
+    unset_path_exceptions -hold -to $register_ends
+    unset_path_exceptions -hold -to [all_outputs]
+}
 set_dont_use $hold_delay_cells
 
 # hold everywhere else, with buffers
@@ -54,6 +43,7 @@ estimate_parasitics -placement
 lappend lines "after hold repair" {*}[timing_lines]
 lappend lines "hold cells at macro inputs: [total $macro_hold] ($macro_hold)"
 lappend lines "hold cells elsewhere: [total $other_hold] ($other_hold)"
+lappend lines "hold cells at scan inputs: [scan_input_hold_cells]"
 lappend lines "instances: [llength [[ord::get_db_block] getInsts]]"
 write_lines $build_dir/cts_repair.rpt $lines
 

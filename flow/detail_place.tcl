@@ -2,6 +2,23 @@ source flow/common.tcl
 load_stage chains
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# a buffer at every port that reaches a cell
+# buffer_ports passes by the ports under case analysis, such as scan_mode, which get theirs here
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [lindex $cells 0]])} continue
+    set name port_buffer_[string map {[ _ ] ""} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name $name
+    incr added
+}
+puts "$added ports buffered by hand"
+
 estimate_parasitics -placement
 repair_design
 

@@ -23,20 +23,21 @@ write_verilog -remove_cells [dict keys $physical] $final_dir/$top.v
 write_sdc $final_dir/$top.sdc
 
 # parasitics, one file a corner
-# the kit has one set of extraction rules, so both files hold the same values. Connection faults only warn,
-# so that a route with router violations left still gets its parasitics
+# the kit has one set of extraction rules, so both files hold the same values, and one of them is read for
+# every scene of both modes. Connection faults only warn, so that a route with router violations left still
+# gets its parasitics
 extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
 foreach corner $corners {
     write_spef $final_dir/${top}_$corner.spef
 }
-foreach corner $corners {
-    read_spef -corner $corner $final_dir/${top}_$corner.spef
-}
+read_spef $final_dir/${top}_[lindex $corners 0].spef
 
 set instances [llength [$block getInsts]]
 set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" {*}[timing_lines]]
 write_lines $build_dir/final.rpt $lines
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $build_dir/final.rpt
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $build_dir/final.rpt
+}
+foreach scene [timing_scenes] {
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 5 >> $build_dir/final.rpt
 }

@@ -14,7 +14,9 @@ set lines [list "global route" {*}[timing_lines]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set names [snapshot]
+repair_timing -hold -hold_margin $route_hold_margin
+set route_hold [added_since $names]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -22,6 +24,9 @@ write_guides $build_dir/route.guide
 estimate_parasitics -global_routing
 lappend lines "after repair" {*}[timing_lines]
 lappend lines "antenna violations [check_antennas]"
+lappend lines "hold cells: [total $route_hold] ($route_hold)"
+lappend lines "hold cells at scan inputs, all stages: [scan_input_hold_cells]"
+lappend lines "instances: [llength [$block getInsts]]"
 
 # crossbar band usage on its horizontal layers, from the guides
 set sram_bottom 1e9

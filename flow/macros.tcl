@@ -78,10 +78,19 @@ dict for {bank inst} $ledgers {
 }
 
 # outstanding tables in their rail's pin segment
+# each table's west edge, which holds its M4 pins, stands half a wire east of an M5 track, so that no M5 track
+# runs over the pins: a via dropped inside a pin needs an M4 patch that reaches the table's own supply rails
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set access_layer [[ord::get_db_tech] findLayer $table_access_layer]
+set tracks [[$block findTrackGrid $access_layer] getGridX]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+set pin_edge [expr {$track_origin + [$access_layer getWidth] / 2}]
 set segment [expr {$core_width / $rail_count}]
 dict for {rail inst} $tables {
-    set x [expr {$core_left + ($rail + 0.5) * $segment - $table_width / 2.0}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
+    set x [expr {($core_left + ($rail + 0.5) * $segment - $table_width / 2.0) * $dbu}]
+    set x [expr {round(($x - $pin_edge) / $track_pitch) * $track_pitch + $pin_edge}]
+    place_macro -macro_name [$inst getName] -location [list [from_dbu $x] $core_bottom] -orientation R0 -exact
 }
 
 foreach inst [$block getInsts] {

@@ -25,6 +25,7 @@ foreach master $macro_masters {
     lappend slow_libs $lib_dir/$master.lib
 }
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*}
 
 # floorplan
@@ -47,23 +48,26 @@ set rail_count 8
 set min_channel_width 5.0
 set sram_back_gap 0.864
 set macro_halo 1.08
+set table_access_layer M5
 set channel_mouth_depth 6.0
 
 # pins
 set pin_layers_horizontal M4
 set pin_layers_vertical {M3 M5}
 set pin_min_distance 0.144
+set clock_ports {core_clk fabric_clk}
 
 # power grid
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
+# the M8 and M9 pairs keep 1 um apart, which the kit asks of wires over 1 um wide that run side by side
 set strap_layers {
     M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
     M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 4.0}
-    M8 {width 1.6 spacing 0.32 pitch 21.6 offset 6.0}
-    M9 {width 1.6 spacing 0.32 pitch 21.6 offset 6.0}
+    M8 {width 1.6 spacing 1.04 pitch 21.6 offset 6.0}
+    M9 {width 1.6 spacing 1.04 pitch 21.6 offset 6.0}
 }
 set sram_strap {width 0.12 spacing 0.072 pitch 4.0 offset 0.6}
 set ledger_strap {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
@@ -97,10 +101,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree, routing and final views
 
 # corners
+# shift mode is timed at both corners too, in scenes named shift_slow and shift_fast
 set corners {slow fast}
 set fast_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -141,6 +147,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 
 # global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# the margin after the tree covers the routes to come, so hold is only met here
+set route_hold_margin 0
 set crossbar_layers {M4 M6}
 set crossbar_usage_limit 60.0
 
