@@ -32,3 +32,62 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# crossings
+# resets reach only their own synchronizer in functional mode; scan mode bypasses it from the pin
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the reset pins are held inactive during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q", "u_regs.u_core.ack", "u_regs.u_core.core_up"]
+reason = "request, acknowledge and link state of the four-phase handshake between the fabric and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "the fabric holds kind, address and settings stable from before it raises the request until it sees the acknowledge; the core takes them on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.response_*"]
+reason = "the core holds its response stable from before it raises the acknowledge until it sees the request fall; the fabric takes it on the synchronized acknowledge"
+
+# power
+# the workload's full-load window, and the grid fed at bump sites on the M9 straps:
+# every second strap of each net (43.2 um apart) at four rows 50 um apart
+[power]
+mode = "func"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+
+[power.sources]
+VDD = [
+    ["M9", 334.80, 30.0], ["M9", 334.80, 80.0], ["M9", 334.80, 130.0], ["M9", 334.80, 180.0],
+    ["M9", 291.60, 30.0], ["M9", 291.60, 80.0], ["M9", 291.60, 130.0], ["M9", 291.60, 180.0],
+    ["M9", 248.40, 30.0], ["M9", 248.40, 80.0], ["M9", 248.40, 130.0], ["M9", 248.40, 180.0],
+    ["M9", 205.20, 30.0], ["M9", 205.20, 80.0], ["M9", 205.20, 130.0], ["M9", 205.20, 180.0],
+    ["M9", 162.00, 30.0], ["M9", 162.00, 80.0], ["M9", 162.00, 130.0], ["M9", 162.00, 180.0],
+    ["M9", 118.80, 30.0], ["M9", 118.80, 80.0], ["M9", 118.80, 130.0], ["M9", 118.80, 180.0],
+    ["M9", 75.60, 30.0], ["M9", 75.60, 80.0], ["M9", 75.60, 130.0], ["M9", 75.60, 180.0],
+    ["M9", 32.40, 30.0], ["M9", 32.40, 80.0], ["M9", 32.40, 130.0], ["M9", 32.40, 180.0],
+]
+VSS = [
+    ["M9", 310.56, 30.0], ["M9", 310.56, 80.0], ["M9", 310.56, 130.0], ["M9", 310.56, 180.0],
+    ["M9", 267.36, 30.0], ["M9", 267.36, 80.0], ["M9", 267.36, 130.0], ["M9", 267.36, 180.0],
+    ["M9", 224.16, 30.0], ["M9", 224.16, 80.0], ["M9", 224.16, 130.0], ["M9", 224.16, 180.0],
+    ["M9", 180.96, 30.0], ["M9", 180.96, 80.0], ["M9", 180.96, 130.0], ["M9", 180.96, 180.0],
+    ["M9", 137.76, 30.0], ["M9", 137.76, 80.0], ["M9", 137.76, 130.0], ["M9", 137.76, 180.0],
+    ["M9", 94.56, 30.0], ["M9", 94.56, 80.0], ["M9", 94.56, 130.0], ["M9", 94.56, 180.0],
+    ["M9", 51.36, 30.0], ["M9", 51.36, 80.0], ["M9", 51.36, 130.0], ["M9", 51.36, 180.0],
+    ["M9", 8.16, 30.0], ["M9", 8.16, 80.0], ["M9", 8.16, 130.0], ["M9", 8.16, 180.0],
+]
