@@ -116,9 +116,12 @@ equiv-synth: $(NETLIST)
 	$(call prove_equal,$(EQUIV_DIR)/synth)
 
 # project checks
-.PHONY: check
+.PHONY: check signoff
 check:
 	scripts/check.sh
+
+signoff:
+	scripts/signoff.sh
 
 # layout, clock tree to GDS
 # routing runs on more threads than the other stages; private keeps that from the stages before it

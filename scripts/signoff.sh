@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# the whole sign-off from a clean build: layout to GDS, the sign-off command, and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAILED"
+    fi
+}
+
+mkdir -p build/logs
+step gds make gds
+step routed-timing python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt --checks routed
+step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" > build/logs/signoff.log 2>&1; status=$?; tail -n 60 build/logs/signoff.log; exit $status'
+for target in scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad vt-mix vt-mix-bad; do
+    step "$target" make "$target"
+done
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
