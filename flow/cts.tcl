@@ -219,7 +219,7 @@ proc clock_subtree {net} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [string match macro_clock_* [[$iterm getInst] getName]]} continue
+            if {[$master isBlock] || [string match macro_clock_buffer_* [[$iterm getInst] getName]]} continue
             if {[string match BUF* [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -259,7 +259,7 @@ foreach item $macro_clocks {
     set box [[$pin getInst] getBBox]
     lassign [$pin getAvgXY] found pin_x pin_y
     set x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     set buffer_net [odb::dbNet_create $block macro_clock_$index]

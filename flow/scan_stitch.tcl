@@ -124,7 +124,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
     set index 0
     foreach group [location_groups $sinks $scan_enable_fanout] {
         set name scan_enable_${level}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         set sum_x 0
