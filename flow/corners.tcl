@@ -14,20 +14,50 @@ proc load_corner_stage {name {tree_built 1}} {
     set ::clock_tree_built $tree_built
     read_corner_views
     read_db $::build_dir/$name.odb
-    set_mode func
-    read_constraints
-    read_sdc -mode shift $::shift_sdc_file
+    read_mode_constraints
     foreach corner $::corners {
         define_scene shift_$corner -mode shift -liberty [set ::${corner}_libs]
     }
-    if {$tree_built} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_trunk_layers
+}
+
+# port budgets count from a register at the mean clock arrival, which is picked when the constraints are read.
+# Read before the parasitics, it picked one 13 ps late at the fast corner and hid port hold misses that sign-off
+# found, so each stage reads both modes again once its parasitics are in.
+proc read_mode_constraints {} {
+    set_mode func
+    read_constraints
+    read_sdc -mode shift $::shift_sdc_file
+    if {$::clock_tree_built} {
         foreach mode {func shift} {
             set_mode $mode
             set_propagated_clock [all_clocks]
         }
-        set_mode func
     }
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_trunk_layers
+    set_mode func
+}
+
+# hold on paths from the input ports alone, with delay cells, to a margin of their own
+proc repair_port_hold {} {
+    set registers [all_registers]
+    set constant [get_ports $::constant_ports]
+    foreach mode {shift func} {
+        set_mode $mode
+        set_false_path -hold -from $registers
+        set_false_path -hold -from $constant
+    }
+    unset_dont_use $::hold_delay_cells
+    set names [snapshot]
+    repair_timing -hold -hold_margin $::port_hold_margin
+    set added [added_since $names]
+    set_dont_use $::hold_delay_cells
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_path_exceptions -hold -from $registers
+        unset_path_exceptions -hold -from $constant
+    }
+    set_mode func
+    return $added
 }
 
 proc timing_scenes {} {

@@ -3,6 +3,8 @@ source flow/corners.tcl
 load_corner_stage cts
 
 estimate_parasitics -placement
+read_mode_constraints
+estimate_parasitics -placement
 set lines [list "after the tree" {*}[timing_lines]]
 
 repair_design
@@ -36,6 +38,7 @@ set_dont_use $hold_delay_cells
 set names [snapshot]
 repair_timing -hold -hold_margin $hold_margin
 set other_hold [added_since $names]
+set port_hold [repair_port_hold]
 
 detailed_placement
 check_placement -verbose
@@ -43,6 +46,7 @@ estimate_parasitics -placement
 lappend lines "after hold repair" {*}[timing_lines]
 lappend lines "hold cells at macro inputs: [total $macro_hold] ($macro_hold)"
 lappend lines "hold cells elsewhere: [total $other_hold] ($other_hold)"
+lappend lines "hold cells on port paths: [total $port_hold] ($port_hold)"
 lappend lines "hold cells at scan inputs: [scan_input_hold_cells]"
 lappend lines "instances: [llength [[ord::get_db_block] getInsts]]"
 write_lines $build_dir/cts_repair.rpt $lines

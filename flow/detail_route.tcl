@@ -16,5 +16,6 @@ global_connect
 save_stage routed
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_mode_constraints
 write_lines $build_dir/detail_route.rpt [list "router violations $violations" "wiring faults $faults" \
     "detailed route, extracted" {*}[timing_lines]]

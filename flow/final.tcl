@@ -22,15 +22,17 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells [dict keys $physical] $final_dir/$top.v
 write_sdc $final_dir/$top.sdc
 
-# parasitics, one file a corner
-# the kit has one set of extraction rules, so both files hold the same values, and one of them is read for
-# every scene of both modes. Connection faults only warn, so that a route with router violations left still
-# gets its parasitics
+# parasitics, one file a corner, read back for each scene of both modes
+# the kit has one set of extraction rules, so both files hold the same values. Connection faults only warn, so
+# that a route with router violations left still gets its parasitics
 extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
 foreach corner $corners {
     write_spef $final_dir/${top}_$corner.spef
 }
-read_spef $final_dir/${top}_[lindex $corners 0].spef
+foreach scene [timing_scenes] {
+    read_spef -corner $scene $final_dir/${top}_[string map {shift_ {}} $scene].spef
+}
+read_mode_constraints
 
 set instances [llength [$block getInsts]]
 set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" {*}[timing_lines]]

@@ -8,6 +8,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+read_mode_constraints
+estimate_parasitics -global_routing
 set lines [list "global route" {*}[timing_lines]]
 
 # repair on the global routes
@@ -17,6 +19,7 @@ repair_timing -setup -setup_margin $setup_margin
 set names [snapshot]
 repair_timing -hold -hold_margin $route_hold_margin
 set route_hold [added_since $names]
+set port_hold [repair_port_hold]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -25,6 +28,7 @@ estimate_parasitics -global_routing
 lappend lines "after repair" {*}[timing_lines]
 lappend lines "antenna violations [check_antennas]"
 lappend lines "hold cells: [total $route_hold] ($route_hold)"
+lappend lines "hold cells on port paths: [total $port_hold] ($port_hold)"
 lappend lines "hold cells at scan inputs, all stages: [scan_input_hold_cells]"
 lappend lines "instances: [llength [$block getInsts]]"
 

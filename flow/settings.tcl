@@ -144,6 +144,10 @@ set small_tree_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# sign-off picks the register that sets the port budgets at each corner alone, a few ps from the flow's pick
+set port_hold_margin 15
+# sign-off holds these at a constant in both modes
+set constant_ports {scan_en scan_mode}
 
 # global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
