@@ -34,11 +34,12 @@ EQUIV_MACRO_LIBS = $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,fakeram_256x128 fakeregfi
 EQUIV_RTL_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_MACRO_LIBS)
 EQUIV_BUDGET ?= 3600
 
-# placed netlist: database, netlist, copy for the check, ports left off the copy
-define placed_netlist
+# netlist of a layout: database, netlist (none if empty), copy for the check, ports left off the copy
+# the libraries tell which cells have a timing view; the others are left out
+define layout_netlist
 mkdir -p $(dir $(3))
-PLACED_DB=$(1) NETLIST=$(2) CHECK_NETLIST=$(3) DROP_PORTS="$(4)" $(PNR) $(PNR_FLAGS) tools/write_netlist.tcl \
-	> $(dir $(3))netlist.log 2>&1 || { tail -20 $(dir $(3))netlist.log; exit 1; }
+LAYOUT_DB=$(1) NETLIST=$(2) CHECK_NETLIST=$(3) DROP_PORTS="$(4)" TIMING_LIBS="$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)" \
+	$(PNR) $(PNR_FLAGS) tools/write_netlist.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 endef
 
 # job folder: folder, netlist, hints of its synthesis, ports the netlist lacks, held inputs
