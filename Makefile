@@ -99,17 +99,25 @@ early: $(BUILD)/placed.odb
 clean:
 	rm -rf $(BUILD)
 
-# equivalence with the RTL, of the placed netlist and of the synthesis netlist
-# the placed one in functional mode, with scan_en held low and the scan outputs left off
+# equivalence with the RTL, of the placed, routed and synthesis netlists
+# the placed and routed ones in functional mode, with scan_en held low and the scan outputs left off
 EQUIV_DIR := $(BUILD)/equiv
-.PHONY: equiv equiv-synth
+.PHONY: equiv equiv-final equiv-synth
 
 $(BUILD)/placed.v: $(BUILD)/placed.odb
-	$(call placed_netlist,$<,$@,$(EQUIV_DIR)/placed_functional.v,scan_out)
+	$(call layout_netlist,$<,$@,$(EQUIV_DIR)/placed_functional.v,scan_out)
 
 equiv: $(BUILD)/placed.v
 	$(call equiv_job,$(EQUIV_DIR)/placed,$(EQUIV_DIR)/placed_functional.v,$(BUILD)/synth/hints,scan_out,scan_en=0)
 	$(call prove_equal,$(EQUIV_DIR)/placed)
+
+# the final stage writes final.odb with its DEF
+$(EQUIV_DIR)/final_functional.v: $(BUILD)/final/$(TOP).def
+	$(call layout_netlist,$(BUILD)/final.odb,,$@,scan_out)
+
+equiv-final: $(EQUIV_DIR)/final_functional.v
+	$(call equiv_job,$(EQUIV_DIR)/final,$<,$(BUILD)/synth/hints,scan_out,scan_en=0)
+	$(call prove_equal,$(EQUIV_DIR)/final)
 
 equiv-synth: $(NETLIST)
 	$(call equiv_job,$(EQUIV_DIR)/synth,$(NETLIST),$(BUILD)/synth/hints)

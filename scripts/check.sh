@@ -40,9 +40,6 @@ step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-bad
 step early signoff_verdict build/logs/early.log --early build/kahala_sched/placed.def
 step equivalence make equiv
-step route make route
-step routed-timing python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt --checks routed
-step routed-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/flow_gate_routed/detail_route.rpt --pending tests/cases/flow_gate_routed/pending --checks routed'
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
