@@ -50,3 +50,8 @@ Three plan items are not met.
 The SRAM clock pins lead their bank's registers by -26 to +15 ps, not the planned 30 to 40 ps: no branch under a bank's clock gate arrives early enough, and several banks' write-data paths have no setup room for the lead, so setup was kept.
 The crossbar band's M4 reached 68% at global route, against the plan's 60%, with M6 at 52%.
 The layout holds 114,528 instances without taps and fill, over the plan's 110,000, because the 1,843 port buffers outweigh the 1,244 hold cells saved.
+
+The flow had read its constraints before any parasitics were in, so the port budgets took their reference register from wire-free clock latencies, about 13 ps later than sign-off's at FF.
+Each late stage now reads the constraints again once its parasitics are in, the final stage reads each corner's SPEF by corner, and a hold pass limited to paths from input ports keeps 15 ps of margin, which took 125 cells.
+In run ``route-d16-porthold`` (commit 8e41923) the flow's own figures are SS setup +7.9 ps, SS hold +13.3 ps and FF hold +7.9 ps, with the port paths at +16.5 ps or more at FF and 0 router violations; sign-off's slack check has not been run on that layout.
+The GDS and SPEF of that run came out less than half the size of the previous run's, with the same component and net counts; the cause was not traced.
