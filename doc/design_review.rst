@@ -79,6 +79,9 @@ First review
      - Long crossbar runs use M6 over the read band and the SRAM row, and the band's M4 and M6 stay under 60% at global route.
      - global route congestion report and layout picture
 
+Two of these fixes are not met by the layout yet (run ``route-d16-clean``): the SRAM clock pins lead their bank's registers by -26 to +15 ps instead of 30 to 40 ps (R10), and the crossbar band's M4 reached 68% at global route (R12).
+Both stand in the sign-off pending list.
+
 Second review
 =============
 
