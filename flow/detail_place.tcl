@@ -28,6 +28,12 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
+
+# second setup round
+# legalization moves the repaired cells, so the worst paths are repaired again on their legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 15 -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
