@@ -11,4 +11,4 @@ route-d16-first,2026-12-25,ae35d71,detailed route,16,113730,4.7,0,20.5,0,360,713
 route-d16-clean,2026-12-25,b6ec2d8,detailed route,16,114528,22.9,0,10.8,0,0,71327,port buffers; shift hold repaired; chains reordered by clock leaf; 8585 hold cells; FF hold +4.0; crossbar band M4 68% at global route
 route-d16-porthold,2026-12-25,8e41923,detailed route,16,114054,7.9,0,13.3,0,0,71327,constraints re-read after parasitics; port hold pass with 15 ps margin (125 cells); FF hold +7.9; flow figures only
 place-d16-ports,2026-12-25,c28f4a2,detailed placement,16,,-72.5,-145.5,-9.5,,,71327,port buffers at placement; worst path a rebalancer hold-up counter's carry chain into weak drivers
-place-d16-tworound,2026-12-25,HEAD,detailed placement,16,,35.3,0,17.8,,,71327,second setup repair round after legalization
+place-d16-tworound,2026-12-25,f0eb2c8,detailed placement,16,,35.3,0,17.8,,,71327,second setup repair round after legalization
