@@ -33,6 +33,7 @@ The flow had read its constraints before the parasitics, so its port budgets cou
 
 The synthesis netlist fails one bench run from an all-ones start, where the PHASE register reads 13 against the model's 0 at the end of the one-destination run.
 The RTL passes that run, as do the other eleven runs from every start; the cause has not been found.
+Run again with the bench's trace, the model's last advance in that run is its 256th (phase 15, so the model expects phase 0), while the netlist ends at phase 13, so the netlist advanced three phases fewer, or thirteen more, than the port events allow; the same run from three random starts passes.
 
 Every failing item stands in ``signoff/pending`` with its figure.
 The next whole run waits for a layout built from the current flow.
