@@ -2,7 +2,7 @@ First whole sign-off run
 ========================
 
 The first whole ``signoff run`` (run ``signoff-first``) judged the layout of run ``route-d16-clean`` in both modes, from commit c28f4a2's configuration, with six cores.
-Its checks ran for over an hour; the lines below are the report as far as it had come when this record was written, and the timing audits (clocks, sdc, constrained, exceptions) were still running.
+Its checks ran for 1 hour 50 minutes and the run was then stopped, so the timing audits (clocks, sdc, constrained, exceptions) and the goals, faults and record checks gave no verdict; the lines below are the whole report up to that point. These items are unchecked, not passed.
 
 .. code-block:: text
 
