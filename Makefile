@@ -161,7 +161,7 @@ $(BUILD)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
 $(BUILD)/routed.odb: $(call output_stamp,global_route.odb) $(call source_stamps,flow/detail_route.tcl $(LATE_COMMON) $(FUNC_SDC))
 	$(call layout_stage,detail_route)
 
-$(FINAL)/$(TOP).def: $(call output_stamp,routed.odb) $(call source_stamps,flow/final.tcl $(LATE_COMMON) $(FUNC_SDC))
+$(FINAL)/$(TOP).def: $(call output_stamp,routed.odb) $(call source_stamps,flow/final.tcl flow/integration_checks.tcl $(LATE_COMMON) $(FUNC_SDC))
 	$(call layout_stage,final)
 
 $(FINAL)/$(TOP).gds: $(call output_stamp,final/$(TOP).def) $(call source_stamps,flow/merge_gds.py)

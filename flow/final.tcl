@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/integration_checks.tcl
 load_corner_stage routed
 
 set block [ord::get_db_block]
@@ -35,7 +36,8 @@ foreach scene [timing_scenes] {
 read_mode_constraints
 
 set instances [llength [$block getInsts]]
-set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" {*}[timing_lines]]
+set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" \
+    {*}[timing_lines] {*}[integration_lines]]
 write_lines $build_dir/final.rpt $lines
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $build_dir/final.rpt

@@ -30,6 +30,16 @@ signoff_verdict() {
     return $status
 }
 
+# the gate must fail every item of a report and log that break them all
+flow_gate_bad_case() {
+    local output
+    output=$(python3 scripts/flow_gate.py tests/cases/flow_gate_final/final.rpt --checks final \
+        --log tests/cases/flow_gate_final/final.log --pending tests/cases/flow_gate_final/pending)
+    local status=$?
+    echo "$output"
+    [ "$status" -ne 0 ] && [ "$(grep -c '^FAIL' <<< "$output")" -eq 9 ]
+}
+
 mkdir -p build/logs
 step lock signoff lock
 step function signoff_verdict build/logs/function.log --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
@@ -39,6 +49,10 @@ step flow-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/fl
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-bad
 step early signoff_verdict build/logs/early.log --early build/kahala_sched/placed.def
+step route make final
+step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt build/kahala_sched/final.rpt --checks final \
+    --log build/kahala_sched/logs/final.log
+step routed-flow-bad-case flow_gate_bad_case
 step equivalence make equiv
 
 for name in "${failures[@]}"; do

@@ -67,20 +67,69 @@ def routed(text, listed):
     return failed
 
 
+def counted(text, pattern, name, key, listed):
+    match = re.search(pattern, text, re.M)
+    if not match:
+        print(f"FAIL {name}: not in the report")
+        return 1
+    count = int(match[1])
+    if count == 0:
+        print(f"pass {name} 0")
+        return 0
+    if key in listed:
+        print(f"open {name} {count}, listed as {key}")
+        return 0
+    print(f"FAIL {name} {count}, and the pending list has no {key} row")
+    return 1
+
+
+# a get_* lookup that finds nothing, as the timer words it; parasitics files are read apart
+UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] (?!.*\.spef\b).*(not found|no valid objects)", re.M)
+
+
+def final(text, logs, listed):
+    failed = routed(text, listed)
+    for mode in ("func", "shift"):
+        failed += counted(text, rf"^unconstrained endpoints {mode} (\d+)$", f"unconstrained endpoints in {mode}",
+                          f"flow_unconstrained_{mode}", listed)
+    failed += counted(text, r"^macros \d+ illegal (\d+)$", "illegal macros", "flow_illegal_macros", listed)
+    failed += counted(text, r"^unconnected supply pins (\d+)$", "unconnected supply pins", "flow_unconnected_supply", listed)
+    failed += counted(text, r"^unrouted nets (\d+)$", "unrouted nets", "flow_unrouted_nets", listed)
+    if not logs:
+        print("FAIL constraints matching nothing: no stage log given")
+        return failed + 1
+    unmatched = []
+    for log in logs:
+        if not log.exists():
+            print(f"FAIL constraints matching nothing: {log} missing")
+            return failed + 1
+        unmatched += [match[0] for match in UNMATCHED.finditer(log.read_text(errors="replace"))]
+    for line in unmatched[:5]:
+        print(f"  {line}")
+    failed += counted(f"unmatched {len(unmatched)}", r"^unmatched (\d+)$", "constraints matching nothing",
+                      "flow_unmatched_constraints", listed)
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", type=Path)
+    parser.add_argument("report", type=Path, nargs="+")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
-    parser.add_argument("--checks", default="setup,hold", help="placed: setup, hold or both; routed: every scene and the router")
+    parser.add_argument("--checks", default="setup,hold",
+                        help="placed: setup, hold or both; routed: every scene and the router; final: routed, and the integration lines")
+    parser.add_argument("--log", type=Path, action="append", default=[], help="stage log to search for constraints matching nothing")
     args = parser.parse_args()
 
-    if not args.report.exists():
-        print(f"FAIL {args.report}: missing")
-        return 1
-    text = args.report.read_text()
+    for report in args.report:
+        if not report.exists():
+            print(f"FAIL {report}: missing")
+            return 1
+    text = "\n".join(report.read_text() for report in args.report)
     listed = pending_keys(args.pending)
     if args.checks == "routed":
         failed = routed(text, listed)
+    elif args.checks == "final":
+        failed = final(text, args.log, listed)
     else:
         failed = placed(text, args.checks.split(","), listed)
     return 1 if failed else 0

@@ -23,8 +23,10 @@ step() {
 
 mkdir -p build/logs
 step gds make gds
-step routed-timing python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt --checks routed
-step routed-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/flow_gate_routed/detail_route.rpt --pending tests/cases/flow_gate_routed/pending --checks routed'
+step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt build/kahala_sched/final.rpt --checks final \
+    --log build/kahala_sched/logs/final.log
+step floorplan make check-floorplan
+step floorplan-bad-case make check-floorplan-bad
 step equivalence-routed make equiv-final
 step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" > build/logs/signoff.log 2>&1; status=$?; tail -n 60 build/logs/signoff.log; exit $status'
 for target in scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad vt-mix vt-mix-bad; do
