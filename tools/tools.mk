@@ -11,10 +11,10 @@ TOP=$(TOP) NUM_THREADS=$(NUM_THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > 
 	|| { tail -20 $(3)/synth.log; exit 1; }
 endef
 
-# one layout stage: flow/NAME.tcl, logged beside its database
+# one layout stage: flow/NAME.tcl, logged beside its database, under its own name or the second argument
 define layout_stage
-BUILD_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PNR) $(PNR_FLAGS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
-	|| { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+BUILD_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PNR) $(PNR_FLAGS) -log $(BUILD)/logs/$(or $(2),$(1)).log flow/$(1).tcl > /dev/null \
+	|| { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 endef
 
 # simulation: file list, top, seed
