@@ -142,11 +142,12 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(patsubst %,$(PLATFORM)/lef/%.lef,fakeram_256x128 fakeregfile_128x64 fakeram7_64x28)
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route final gds
+.PHONY: cts route final gds views
 cts: $(BUILD)/cts_repaired.odb
 route: $(BUILD)/routed.odb
 final: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
+views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib $(FINAL)/$(TOP).lef
 
 $(BUILD)/cts.odb: $(call output_stamp,placed.odb) $(call source_stamps,flow/cts.tcl $(LATE_COMMON) $(FUNC_SDC))
 	$(call layout_stage,cts)
@@ -168,6 +169,12 @@ $(FINAL)/$(TOP).gds: $(call output_stamp,final/$(TOP).def) $(call source_stamps,
 	klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(FINAL)/$(TOP).def \
 		-rd top_name=$(TOP) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
 		-rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
+
+# hand-off timing models and abstract; the slow session also writes the LEF
+$(FINAL)/$(TOP)_%.lib: $(call output_stamp,final/$(TOP).def) $(call source_stamps,flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	VIEW_CORNER=$* $(call layout_stage,views,views_$*)
+
+$(FINAL)/$(TOP).lef: $(FINAL)/$(TOP)_slow.lib ;
 
 # own checks: scan shift, four-state reset, idle power ratio and Vt mix
 CHECKS := $(BUILD)/checks

@@ -23,6 +23,7 @@ step() {
 
 mkdir -p build/logs
 step gds make gds
+step views make views
 step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt build/kahala_sched/final.rpt --checks final \
     --log build/kahala_sched/logs/final.log
 step floorplan make check-floorplan
