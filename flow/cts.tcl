@@ -169,6 +169,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         foreach member [lindex $group 1] { lappend ordered [lindex $member 1] }
     }
 
+    # the last flop stays last, so that the path to the scan output is never moved.
+    # Repair can share an inverter between that path and functional loads, and moving the inverter's input
+    # to another flop changed the function.
+    set last [lindex $flops end]
+    set ordered [lsearch -all -inline -not -exact $ordered $last]
+    lappend ordered $last
+
     set previous $head
     foreach flop $ordered {
         set scan_in [$flop findITerm SI]
@@ -176,8 +183,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         $scan_in connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    $tail disconnect
-    $tail connect $previous
+    if {[[$tail getNet] getName] ne [$previous getName]} {
+        error "chain $chain: the scan output path left its last flop"
+    }
     lappend chain_lines [format "chain %2d %5d flops on %4d leaves, %5d leaf changes before, %4d after" \
         $chain [llength $ordered] [dict size $leaves] $before [leaf_changes [chain_flops $head]]]
 }
