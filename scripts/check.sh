@@ -53,7 +53,7 @@ step route make final
 step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rpt build/kahala_sched/final.rpt --checks final \
     --log build/kahala_sched/logs/final.log
 step routed-flow-bad-case flow_gate_bad_case
-step equivalence make equiv
+step equivalence make equiv-final
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
