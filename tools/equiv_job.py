@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--reset-cycles", type=int, default=6)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--budget", type=int, default=3600)
+    parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 

@@ -32,7 +32,7 @@ EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc
 EQUIV_MACRO_LIBS = $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,fakeram_256x128 fakeregfile_128x64 fakeram7_64x28)
 # the clock gate that the RTL instantiates
 EQUIV_RTL_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_MACRO_LIBS)
-EQUIV_BUDGET ?= 3600
+EQUIV_BUDGET ?= 600
 
 # netlist of a layout: database, netlist (none if empty), copy for the check, ports left off the copy
 # the libraries tell which cells have a timing view; the others are left out
