@@ -385,7 +385,7 @@ Requests that meet
    * - a host write of a destination and the sequencer's read of the same destination
      - the read takes the SRAM; a descriptor written in the cycle of the bank's ready sample, or later, is read in the next round
    * - a host write and a read of the same SRAM in one cycle
-     - the read goes first and the write waits
+     - the write waits in every cycle in which the sequencer may read that SRAM, whether or not the advance then happens, as the specification's ingress section defines
    * - two completions for one destination, on one rail or two
      - both counted, in either order
    * - two completions for one tag

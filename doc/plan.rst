@@ -104,12 +104,20 @@ At D = 16 destinations 128 to 511 are out of range.
 
 The beat first enters a two-entry skid buffer, so that ``host_tready`` is a register output.
 It then moves into per-bank write queues of four entries, and only when every bank that it writes has room for all its lanes to that bank.
+Beats move in the order in which they were accepted, one per cycle, and a beat accepted in cycle t moves in cycle t + 1 at the earliest.
+The room is counted before the writes of the same cycle.
 Lanes to one bank enter its queue in lane order.
-A write queue writes its head into the SRAM that holds the destination's next free slot.
-When the second entry is for the same destination it is written in the same cycle into the other SRAM, so one destination's beat is written at two descriptors a cycle.
-An entry whose destination queue holds eight descriptors waits at the head of its write queue until the sequencer reads that destination, so a full queue blocks the host stream for at most one round.
+A write queue writes its head into the SRAM that holds the destination's next free slot, from the cycle after the entry moved in.
+When the second entry is for the same destination, and the destination has a free slot for it too, it is written in the same cycle into the other SRAM, so one destination's beat is written at two descriptors a cycle.
+An entry whose destination queue holds eight descriptors waits at the head of its write queue until the sequencer reads that destination, and later entries of that bank and later beats wait behind it.
+The slot read by an advance in cycle A, in either slot of the phase, takes a write from cycle A + 2.
+Each descriptor beyond the eighth of one destination therefore holds the host stream for up to one round.
+
+An SRAM that the sequencer may read in a cycle takes no write in that cycle.
+This is the SRAM of the next slot to leave the destination that the bank serves in the current phase, in each cycle in which an advance is due (the first two conditions of the advance hold) and that destination had a present descriptor in the cycle before, and, in the cycle after an advance, the SRAM that a bank read for the second slot.
 
 A descriptor counts as present from the cycle after it is written into its SRAM.
+An advance can use it two cycles later, because the bank's ready flag and the advance compares are both registered.
 Descriptors of one destination leave in the order in which they were accepted, lane order within a beat.
 
 Posting in schedule order (round by round, and within a round phase by phase, as the schedule below) is the interface rule for full rate, because each beat then writes four different banks.
