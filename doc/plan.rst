@@ -386,6 +386,11 @@ The width is the square root of 1.6 times the core area.
 The SRAM row needs sixteen SRAM widths (267.5 um), eight channels of at least 5 um and the halos at the banks' backs, so it fits a core of at least about 320 um.
 The floorplan script derives the band heights from the core height, and fails when the row does not fit.
 
+The RTL is frozen at commit 31ec208, the last change to the RTL and the macro wrappers, and the outline is fixed with it.
+From that RTL the floorplan stage counts 12,535.6 um2 of cells, 1,373.4 um2 of growth from the scan swap, 531.9 um2 of hold repair (two buffers on each of the 3,648 macro inputs) and 25,421.1 um2 of macros.
+At 56% this gives a core of 339.12 by 210.33 um (71,327 um2) and a die of 343.44 by 214.65 um (73,720 um2), with a 2.16 um margin on each side.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
 The crossbar carries 1,024 wires east-west across the middle of the die.
 At the M4 and M6 pitches of 0.144 and 0.192 um a 30 um band offers about 365 tracks on the two layers, so the long runs also use M6 over the read band and the SRAM row, and the band's M4 and M6 are held under 60% at global route.
 
