@@ -170,6 +170,16 @@ $(FINAL)/$(TOP).gds: $(call output_stamp,final/$(TOP).def) $(call source_stamps,
 		-rd top_name=$(TOP) -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
 		-rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
 
+# routed design, and the same with the gcells over the router's adjusted capacity
+.PHONY: routed-pictures
+routed-pictures: $(FINAL)/$(TOP).png $(FINAL)/congestion.png
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd image=$@
+
+$(FINAL)/congestion.png: $(FINAL)/$(TOP).def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd congestion=$(BUILD)/congestion.rpt -rd image=$@
+
 # hand-off timing models and abstract; the slow session also writes the LEF
 $(FINAL)/$(TOP)_%.lib: $(call output_stamp,final/$(TOP).def) $(call source_stamps,flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC))
 	VIEW_CORNER=$* $(call layout_stage,views,views_$*)

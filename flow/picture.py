@@ -66,6 +66,17 @@ for name, master, x, y, orient in placed.findall(components):
             top.shapes(layers[unit]).insert(box)
             break
 
+# gcells over the router's adjusted capacity, from its congestion report, when one is given
+congestion_layer = layout.layer(102, 0)
+if "congestion" in globals() and congestion:
+    edge = re.compile(r"bbox = \((-?[\d.]+), (-?[\d.]+)\) - \((-?[\d.]+), (-?[\d.]+)\)")
+    with open(congestion) as report:
+        for x1, y1, x2, y2 in edge.findall(report.read()):
+            middle_x = (float(x1) + float(x2)) / 2
+            middle_y = (float(y1) + float(y2)) / 2
+            top.shapes(congestion_layer).insert(pya.Box(round((middle_x - 0.75) * 1000), round((middle_y - 0.75) * 1000),
+                                                        round((middle_x + 0.75) * 1000), round((middle_y + 0.75) * 1000)))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -89,6 +100,7 @@ for position, (unit, pattern, colour) in enumerate(units):
     if unit != "logic":
         show(position + 1, colour)
 show(100, 0x737373, 0x252525)
+show(102, 0xff0000)
 
 view.max_hier()
 view.zoom_fit()
