@@ -12,3 +12,8 @@ route-d16-clean,2026-12-25,b6ec2d8,detailed route,16,114528,22.9,0,10.8,0,0,7132
 route-d16-porthold,2026-12-25,8e41923,detailed route,16,114054,7.9,0,13.3,0,0,71327,constraints re-read after parasitics; port hold pass with 15 ps margin (125 cells); FF hold +7.9; flow figures only
 place-d16-ports,2026-12-25,c28f4a2,detailed placement,16,,-72.5,-145.5,-9.5,,,71327,port buffers at placement; worst path a rebalancer hold-up counter's carry chain into weak drivers
 place-d16-tworound,2026-12-25,f0eb2c8,detailed placement,16,,35.3,0,17.8,,,71327,second setup repair round after legalization
+route-d16-rebuild,2026-12-25,d14c77e,detailed route,16,114049,19.2,0,3.6,0,0,71327,layout rebuilt from the current flow; 1720 gcell edges over the adjusted capacity and none over the physical one; the chain reorder had moved a shared inverter in rail 0
+signoff-second,2026-12-25,d14c77e,sign-off (stopped),16,114049,,,,,,71327,whole run on route-d16-rebuild stopped after 75 minutes; equivalence found entry_q[2][14] of rail 0 changed; IR 6.54% on VDD
+route-d16-tailfix,2026-12-25,265235b,detailed route,16,113614,13.0,0,5.7,0,0,71327,scan chains keep their last flop; routed netlist proved equal to the RTL in 71 s; crossbar band M4 69.1%
+cts-gates-trial,2026-12-25,d14c77e+,detailed route,16,,23.4,0,8.3,0,3,71327,unit gates one buffer below the root with the balance moved below them; 17 of 40 SRAM leads in window; 3 router violations; not landed
+grid-trial,2026-12-25,85df90f+,detailed route,16,114748,-1.9,-1.9,6.9,0,0,71327,denser grid; sign-off IR 2.30% VDD and 1.71% VSS (power ir grid routing only); not landed

@@ -5,6 +5,7 @@ import sys
 
 WINDOWS = (("full", "full_start_ns", "full_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
+MARGIN_NS = 30.0
 
 
 def fail(message):
@@ -34,9 +35,18 @@ def read_figures(log_path):
     return figures
 
 
+# the netlist's run can place its windows a few cycles away from the RTL's, so each dumped window is wider
+# by a margin that keeps the two apart
 def plusargs(args):
     figures = read_figures(args.log)
-    print(" ".join(f"+{name}={figures[name]}" for _, start, end in WINDOWS for name in (start, end)))
+    margin = min(MARGIN_NS, (figures["idle_start_ns"] - figures["full_end_ns"]) / 2 - 1)
+    if margin <= 0:
+        fail("the full and idle windows leave no room for a margin between them")
+    widened = {}
+    for _, start, end in WINDOWS:
+        widened[start] = max(0.0, figures[start] - margin)
+        widened[end] = figures[end] + margin
+    print(" ".join(f"+{name}={widened[name]:.1f}" for _, start, end in WINDOWS for name in (start, end)))
 
 
 # the dump holds one section a window, from a $dumpon with the values at its start up to a $dumpoff
@@ -69,24 +79,53 @@ def split(args):
 
     outputs = {"full": args.full, "idle": args.idle}
     for name, start_name, end_name in WINDOWS:
-        wanted = (figures[start_name] * 1000, figures[end_name] * 1000)
-        found = [s for s in sections if abs(s[0] * scale_ps - wanted[0]) <= 1.0 and abs(s[1] * scale_ps - wanted[1]) <= 1.0]
+        wanted_start = round(figures[start_name] * 1000 / scale_ps)
+        wanted_end = round(figures[end_name] * 1000 / scale_ps)
+        found = [s for s in sections if s[0] <= wanted_start and s[1] >= wanted_end]
         if not found:
-            fail(f"{args.vcd} has no dumped window from {start_name} {figures[start_name]} to {end_name} {figures[end_name]}")
+            fail(f"{args.vcd} has no dumped window that holds {start_name} {figures[start_name]} to {end_name} {figures[end_name]}")
         start, end, on, last = found[0]
 
+        # values at the section's start, then every change up to the window's start
         values_end = text.index(b"$end", on)
-        values = text[text.index(b"\n", on) + 1:values_end]
-        changes = text[text.index(b"\n", values_end) + 1:last + 1]
-        changes = re.sub(rb"^#(\d+)", lambda m: b"#%d" % (int(m.group(1)) - start), changes, flags=re.M)
+        values = {}
+        for line in text[text.index(b"\n", on) + 1:values_end].splitlines():
+            if line.strip():
+                values[value_code(line)] = line
+        position = text.index(b"\n", values_end) + 1
+        time = start
+        while position <= last:
+            line_end = text.index(b"\n", position)
+            line = text[position:line_end]
+            if line.startswith(b"#"):
+                time = int(line[1:])
+                if time >= wanted_start:
+                    break
+            elif line.strip() and not line.startswith(b"$"):
+                values[value_code(line)] = line
+            position = line_end + 1
+        changes = text[position:last + 1]
+        changes = re.sub(rb"^#(\d+)", lambda m: b"#%d" % (int(m.group(1)) - wanted_start), changes, flags=re.M)
+        for match in re.finditer(rb"^#(\d+)\n", changes, re.M):
+            if int(match.group(1)) > wanted_end - wanted_start:
+                changes = changes[:match.start()]
+                break
         with open(outputs[name], "wb") as out:
             out.write(header)
             out.write(b"#0\n$dumpvars\n")
-            out.write(values)
+            out.write(b"\n".join(values.values()) + b"\n")
             out.write(b"$end\n")
             out.write(changes)
-            out.write(b"#%d\n" % (end - start))
-        print(f"power windows: {name} from {start * scale_ps / 1000:.1f} to {end * scale_ps / 1000:.1f} ns")
+            out.write(b"#%d\n" % (wanted_end - wanted_start))
+        print(f"power windows: {name} from {wanted_start * scale_ps / 1000:.1f} to {wanted_end * scale_ps / 1000:.1f} ns, "
+              f"cut from the dump of {start * scale_ps / 1000:.1f} to {end * scale_ps / 1000:.1f} ns")
+
+
+# the signal that a value change line sets: the code after a scalar's value, or after a vector's space
+def value_code(line):
+    if line[:1] in (b"b", b"B", b"r", b"R"):
+        return line.split()[1]
+    return line[1:].strip()
 
 
 def main():
