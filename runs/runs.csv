@@ -17,3 +17,4 @@ signoff-second,2026-12-25,d14c77e,sign-off (stopped),16,114049,,,,,,71327,whole 
 route-d16-tailfix,2026-12-25,265235b,detailed route,16,113614,13.0,0,5.7,0,0,71327,scan chains keep their last flop; routed netlist proved equal to the RTL in 71 s; crossbar band M4 69.1%
 cts-gates-trial,2026-12-25,d14c77e+,detailed route,16,,23.4,0,8.3,0,3,71327,unit gates one buffer below the root with the balance moved below them; 17 of 40 SRAM leads in window; 3 router violations; not landed
 grid-trial,2026-12-25,85df90f+,detailed route,16,114748,-1.9,-1.9,6.9,0,0,71327,denser grid; sign-off IR 2.30% VDD and 1.71% VSS (power ir grid routing only); not landed
+signoff-third,2026-12-25,85df90f,sign-off,16,113614,20.7,0,5.4,0,0,71327,whole run on route-d16-tailfix: SIGNOFF OPEN with 27 checks passed and IR open (6.54% VDD 5.03% VSS); 108.7 minutes on eight cores

@@ -1,0 +1,57 @@
+========================
+Kahala-SCHED integration
+========================
+
+``kahala_sched`` is delivered as one hard block with its own power grid up to M9.
+The ports, their timing and the register map are specified in the interface document; this page covers what the next level needs to place, power, clock and time the block.
+
+Views
+=====
+
+Every view is built from the repository by ``make gds views`` into ``build/kahala_sched/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``kahala_sched.gds``
+     - the routed block, the kit's cells merged in; the three macro types are empty outlines with their pins
+   * - abstract
+     - ``kahala_sched.lef``
+     - outline, pins and blockages, every used layer blocked over the die
+   * - netlist
+     - ``kahala_sched.v``
+     - the routed netlist without taps and fillers
+   * - parasitics
+     - ``kahala_sched_slow.spef``, ``kahala_sched_fast.spef``
+     - extracted from the final layout; the kit has one set of rules, so the two files hold the same values
+   * - timing models
+     - ``kahala_sched_slow.lib``, ``kahala_sched_fast.lib``
+     - one cell each, written in a session of its own corner from the functional constraints with the input driver left out
+   * - constraints
+     - ``kahala_sched.sdc`` and ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - the constraints as the final stage read them, and the two modes as written
+
+The timing models leave out the delay limits on the reset inputs and between the clocks, because the model has no place for an exception that ends at an inner pin.
+The three macro views are typical only, so every path through a macro is an estimate at the slow and fast corners.
+
+Placement and power
+===================
+
+The die is 343.44 by 214.65 um.
+Pins sit on M3 and M5 on the north and south edges and on M4 on the west edge, with the host stream on the north edge, the rails on the south edge in rail order from the west, and AHB-Lite, clocks, resets and test on the west edge.
+Signals use M1 to M7; M8 and M9 carry only the supply mesh.
+``VDD`` and ``VSS`` alternate on M9 straps 1.6 um wide at a 21.6 um pitch across the die.
+The next level feeds them at bump sites on those straps; the sign-off IR-drop figure takes 32 feed points a net, on a grid of 43.2 by 50 um.
+
+Clocks, resets and test
+=======================
+
+``core_clk`` (0.8 ns) and ``fabric_clk`` (2.0 ns) are asynchronous to each other.
+The block's own trees start at the west pins, so the next level balances to the insertion delays that the timing models carry.
+Both resets are asserted and released asynchronously at the pins and synchronized inside the block; their minimum lengths are given in the specification's reset section.
+In shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the sixteen chains invert at every stage.
+``build/kahala_sched/scan_chains.rpt`` gives the length of each chain.
