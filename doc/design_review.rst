@@ -79,8 +79,9 @@ First review
      - Long crossbar runs use M6 over the read band and the SRAM row, and the band's M4 and M6 stay under 60% at global route.
      - global route congestion report and layout picture
 
-Two of these fixes are not met by the layout yet (run ``route-d16-clean``): the SRAM clock pins lead their bank's registers by -26 to +15 ps instead of 30 to 40 ps (R10), and the crossbar band's M4 reached 68% at global route (R12).
-Both stand in the sign-off pending list.
+On the routed layout of run ``route-d16-tailfix``, signed in run ``signoff-third``: hold passes at FF (+5.4 ps) with 2,470 hold cells at global route (R10); global route has no edge over its physical capacity, and ``doc/congestion.png`` shows the gcells over its adjusted capacity, at the sequencer and the centre of the crossbar band (R9, R12); the floorplan check passes in CI (R9).
+Three fixes are not met by that layout: the SRAM clock pins lead their unit's registers by -35.5 to +16.8 ps instead of 30 to 40 ps (R10), the crossbar band's M4 reached 69.1% at global route with M6 at 52.8% (R12), and the unit clock gates sit 1 to 5 buffers below the root instead of within one level (the plan's Clock gating and idle section), though the idle ratio is met at 5.0%.
+All three stand in the sign-off pending list, and ``runs/clock-gates.rst`` records a trial on the first and the last.
 
 Second review
 =============
