@@ -49,7 +49,7 @@ Its routed netlist was also proved equal to the RTL by the project's equivalence
 Not applicable, as the command reports: antenna (the kit has no antenna rules), frozen, rebuilt and faults (the configuration names none), levels (no hardened block), and record (this run wrote ``runs/signoff.csv``, the first record).
 DRC ran on 154 of the die's 770 windows, the command's own sample.
 The timing audits took most of the time: the exceptions, clocks, constrained and sdc checks ended at 6,488 s, because each of the 1,842 ports is traced on its own.
-The die-area goal of the RTL freeze was added to the configuration after this run, and was checked alone (``--only goals``).
+The die-area goal of the RTL freeze was added to the configuration after this run, and passed in a run of the placement, bench and goals checks alone (3 of 3 goals).
 
 .. list-table::
    :header-rows: 1
