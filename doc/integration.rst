@@ -35,7 +35,7 @@ Every view is built from the repository by ``make gds views`` into ``build/kahal
      - ``kahala_sched.sdc`` and ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the constraints as the final stage read them, and the two modes as written
 
-The timing models leave out the delay limits on the reset inputs and between the clocks, because the model has no place for an exception that ends at an inner pin.
+The timing models leave out every path exception with a ``-to`` or ``-through`` point, which here are the delay limits and hold exceptions between the two clocks; these paths lie inside the block and do not reach its ports.
 The three macro views are typical only, so every path through a macro is an estimate at the slow and fast corners.
 
 Placement and power
