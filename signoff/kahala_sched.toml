@@ -97,8 +97,3 @@ VSS = [
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "rail_cpl_data"]
 reason = "no register is wider than 16 bits, an AHB-Lite slave needs only htrans[1] to tell a transfer from idle, and completion bits 23 to 8 are reserved and ignored (Kahala-SCHED interface, Completion word)"
-
-# outline, fixed at RTL freeze: 343.44 by 214.65 um (Kahala-SCHED plan, Sizes)
-[[goal]]
-figure = "die_area_um2"
-max = 73720
