@@ -19,7 +19,7 @@ endef
 
 # simulation: file list, top, seed
 define simulate
-$(SIM) sim -f $(1) --top $(2) --seed $(3)
+$(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(NUM_THREADS)
 endef
 
 # equivalence
