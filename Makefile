@@ -314,3 +314,39 @@ vt-mix-bad:
 	else \
 		echo "the check failed too many SLVT cells, as it must"; \
 	fi
+
+# phase latency bound
+# the bound checker reaches inside the design, so it is bound in through the simulator's own list and stays out of
+# design.json, whose bench also runs on the netlists
+BENCH_LIST := tb/kahala_sched_tb.f
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_SEEDS ?= 1 2
+LATENCY_LOGS := $(CHECKS)/latency
+
+.PHONY: latency-bound latency-bound-bad
+latency-bound:
+	@mkdir -p $(LATENCY_LOGS)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		for seed in $(BENCH_SEEDS); do \
+			log=$(LATENCY_LOGS)/$${run#+test=}_$$seed.log; \
+			if $(call simulate,$(BENCH_LIST),kahala_sched_tb,$$seed) $$run +seed=$$seed > $$log 2>&1 \
+				&& grep -q '^BENCH PASS' $$log; then \
+				echo "$$run +seed=$$seed: $$(grep '^latency bound' $$log)"; \
+			else \
+				grep -m 3 'latency bound\|^BENCH' $$log; echo "$$run +seed=$$seed failed, see $$log"; failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
+
+latency-bound-bad:
+	@mkdir -p $(LATENCY_LOGS)
+	@if $(call simulate,$(BENCH_LIST),kahala_sched_tb,1) +test=workload +latency_bound=4 > $(LATENCY_LOGS)/bound_4.log 2>&1; then \
+		echo "the bench passed a latency bound of 4 cycles"; exit 1; \
+	elif grep -q 'latency bound: rail [0-9]* has no valid descriptor' $(LATENCY_LOGS)/bound_4.log; then \
+		grep -m 2 'latency bound: rail' $(LATENCY_LOGS)/bound_4.log; grep '^latency bound' $(LATENCY_LOGS)/bound_4.log; \
+		echo "the bench failed a latency bound of 4 cycles, as it must"; \
+	else \
+		tail -20 $(LATENCY_LOGS)/bound_4.log; echo "the bench failed a latency bound of 4 cycles, but not on the bound"; exit 1; \
+	fi

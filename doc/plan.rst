@@ -197,6 +197,8 @@ The bank that a rail received by a move always reads in the second slot, in cycl
 
 The phase latency of a chunk is the cycle in which its descriptor is first valid at the rail port less the cycle of the advance that released it.
 It is at most 6 when the rail's output buffer holds nothing older and ``rail_desc_ready`` has been high.
+The bench's bound checker holds every chunk that the sequencer's read commands release to this bound.
+Each must be valid at its rail port, accepted or not, by 6 cycles after its advance, or else the port must present earlier descriptors of that rail in every cycle from then until the chunk is valid.
 The bench prints ``FIGURE phase_latency_cycles`` as the worst over the run, with the advance cycle predicted from port events as above.
 
 Rails

@@ -43,6 +43,8 @@ flow_gate_bad_case() {
 mkdir -p build/logs
 step lock signoff lock
 step function signoff_verdict build/logs/function.log --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+step latency-bound make latency-bound
+step latency-bound-bad-case make latency-bound-bad
 step place make place
 step flow-timing python3 scripts/flow_gate.py build/kahala_sched/placed_timing.rpt --checks setup
 step flow-timing-bad-case bash -c '! python3 scripts/flow_gate.py tests/cases/flow_gate/placed_timing.rpt --pending tests/cases/flow_gate/pending'

@@ -30,7 +30,7 @@ step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-bad
 step equivalence-routed make equiv-final
 step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" > build/logs/signoff.log 2>&1; status=$?; tail -n 60 build/logs/signoff.log; exit $status'
-for target in scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad vt-mix vt-mix-bad; do
+for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad vt-mix vt-mix-bad; do
     step "$target" make "$target"
 done
 
