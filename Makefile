@@ -16,6 +16,11 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad early clean FORCE
 all: place
 
+# failed recipes leave no target
+# the GDS merge leaves a cut-off file when its write fails, and the final stage writes its DEF before its SPEF,
+# so the next make would otherwise take either as current
+.DELETE_ON_ERROR:
+
 # content stamps
 # a stamp is rewritten only when the sha256 of its file changes, so a stage reruns on new content, not on a new date
 $(STAMPS)/src/%.sha: % FORCE

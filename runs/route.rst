@@ -55,3 +55,4 @@ The flow had read its constraints before any parasitics were in, so the port bud
 Each late stage now reads the constraints again once its parasitics are in, the final stage reads each corner's SPEF by corner, and a hold pass limited to paths from input ports keeps 15 ps of margin, which took 125 cells.
 In run ``route-d16-porthold`` (commit 8e41923) the flow's own figures are SS setup +7.9 ps, SS hold +13.3 ps and FF hold +7.9 ps, with the port paths at +16.5 ps or more at FF and 0 router violations; sign-off's slack check has not been run on that layout.
 The GDS and SPEF of that run came out less than half the size of the previous run's, with the same component and net counts; the cause was not traced.
+A rebuild of that commit gave the same figures with full-size files (``runs/untraced-fault.rst``).

@@ -19,3 +19,4 @@ cts-gates-trial,2026-12-25,d14c77e+,detailed route,16,,23.4,0,8.3,0,3,71327,unit
 grid-trial,2026-12-25,85df90f+,detailed route,16,114748,-1.9,-1.9,6.9,0,0,71327,denser grid; sign-off IR 2.30% VDD and 1.71% VSS (power ir grid routing only); not landed
 signoff-third,2026-12-25,85df90f,sign-off,16,113614,20.7,0,5.4,0,0,71327,whole run on route-d16-tailfix: SIGNOFF OPEN with 27 checks passed and IR open (6.54% VDD 5.03% VSS); 108.7 minutes on eight cores
 check-route,2026-12-25,9c62364,test command,16,113614,13.0,0,5.7,0,0,71327,fresh clone through detailed routing and routed equivalence: 12 passed 0 failed in 29.9 minutes at four threads
+route-d16-porthold-rebuild,2026-12-25,8e41923,detailed route,16,114054,7.9,0,13.3,,0,71327,rebuild of route-d16-porthold to GDS with its recorded figures; full-size GDS (173.6 MB) and SPEF (226.1 MB); the short files did not reproduce
