@@ -17,6 +17,11 @@ BUILD_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PNR) $(PNR_FLAGS) -log $(BUILD)/
 	|| { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 endef
 
+# a project script on a finished layout: script, log
+define layout_script
+BUILD_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+endef
+
 # simulation: file list, top, seed
 define simulate
 $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(NUM_THREADS)
