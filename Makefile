@@ -355,3 +355,10 @@ latency-bound-bad:
 	else \
 		tail -20 $(LATENCY_LOGS)/bound_4.log; echo "the bench failed a latency bound of 4 cycles, but not on the bound"; exit 1; \
 	fi
+
+# hold-repair cells of the final layout, by the end that each serves and the repair pass that added it
+.PHONY: hold-cells
+hold-cells: $(FINAL)/$(TOP).def
+	mkdir -p $(CHECKS)
+	HOLD_REPORT=$(CHECKS)/hold_cells.rpt $(call layout_script,scripts/hold_cells.tcl,$(CHECKS)/hold_cells.log)
+	cat $(CHECKS)/hold_cells.rpt
