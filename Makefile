@@ -362,3 +362,12 @@ hold-cells: $(FINAL)/$(TOP).def
 	mkdir -p $(CHECKS)
 	HOLD_REPORT=$(CHECKS)/hold_cells.rpt $(call layout_script,scripts/hold_cells.tcl,$(CHECKS)/hold_cells.log)
 	cat $(CHECKS)/hold_cells.rpt
+
+# detour of the crossbar's nets against their pin boxes, and their layers
+.PHONY: crossbar-detour
+crossbar-detour: $(FINAL)/$(TOP).def
+	mkdir -p $(CHECKS)
+	DETOUR_DB=$(BUILD)/final.odb DETOUR_PATTERN='u_crossbar* g_bank*rd_data*' \
+		$(call layout_script,scripts/crossbar_detour.tcl,$(CHECKS)/crossbar_detour.log)
+	grep '^crossbar\|^longest\|^nets\|^layer' $(CHECKS)/crossbar_detour.log > $(CHECKS)/crossbar_detour.rpt
+	cat $(CHECKS)/crossbar_detour.rpt
