@@ -22,23 +22,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # macro grids
-# M5 straps over every macro join its M4 supply rails to the core grid's M6
-set tall_macros [lsearch -all -inline -not $macro_masters $ledger_master]
-define_pdn_grid -name macros -macro -cells $tall_macros -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width [dict get $sram_strap width] -spacing [dict get $sram_strap spacing] \
-    -pitch [dict get $sram_strap pitch] -offset [dict get $sram_strap offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-
-# the ledgers are lower than the M6 pitch and carry M6 straps of their own up to M7
-define_pdn_grid -name ledgers -macro -cells $ledger_master -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid ledgers -layer M5 -width [dict get $sram_strap width] -spacing [dict get $sram_strap spacing] \
-    -pitch [dict get $sram_strap pitch] -offset [dict get $sram_strap offset]
-add_pdn_stripe -grid ledgers -layer M6 -width [dict get $ledger_strap width] -spacing [dict get $ledger_strap spacing] \
-    -pitch [dict get $ledger_strap pitch] -offset [dict get $ledger_strap offset]
-add_pdn_connect -grid ledgers -layers {M4 M5}
-add_pdn_connect -grid ledgers -layers {M5 M6}
-add_pdn_connect -grid ledgers -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+# each macro's M4 supply rails climb through the straps of its own grid to the first core layer above them
+set macro_connects [list M4 M5 {} M5 M6 {} M6 M7 [list -cut_pitch $cut_pitch_m6_m7] M7 M8 {}]
+dict for {master straps} $macro_straps {
+    define_pdn_grid -name $master -macro -cells $master -halo [lrepeat 4 $macro_grid_halo] -grid_over_boundary
+    dict for {layer strap} $straps {
+        add_pdn_stripe -grid $master -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+            -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    }
+    set top [lindex [dict keys $straps] end]
+    foreach {lower upper options} $macro_connects {
+        add_pdn_connect -grid $master -layers [list $lower $upper] {*}$options
+        if {$lower eq $top} break
+    }
+}
 
 pdngen
 

@@ -61,16 +61,34 @@ set clock_ports {core_clk fabric_clk}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
-# the M8 and M9 pairs keep 1 um apart, which the kit asks of wires over 1 um wide that run side by side
+# M5 straps every 5.4 um keep a rail that ends at a macro within about 5 um of its last via
+# M8 and M9 are 2 um wide, the most that the kit allows there, and pairs keep 1 um apart, which the kit asks
+# of wires over 1 um wide that run side by side
+# every sixth VDD strap on M9 (from x = 10.8 um, 43.2 um apart) lies under a bump column, and VSS 3 um to its west
 set strap_layers {
-    M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
+    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.0}
     M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 4.0}
-    M8 {width 1.6 spacing 1.04 pitch 21.6 offset 6.0}
-    M9 {width 1.6 spacing 1.04 pitch 21.6 offset 6.0}
+    M8 {width 2.0 spacing 1.0 pitch 7.2 offset 6.0}
+    M9 {width 2.0 spacing 1.0 pitch 7.2 offset 5.64}
 }
-set sram_strap {width 0.12 spacing 0.072 pitch 4.0 offset 0.6}
-set ledger_strap {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
+# straps over each macro, from its M4 supply rails up
+# a table draws about 7.5 mW on 8.4 by 33.6 um, so it carries its own M6 and M7, and a ledger is lower than the M6 pitch
+set macro_straps [dict create \
+    $sram_master {
+        M5 {width 0.12 spacing 0.072 pitch 4.0 offset 0.6}
+    } \
+    $table_master {
+        M5 {width 0.12 spacing 0.072 pitch 2.0 offset 0.6}
+        M6 {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
+        M7 {width 0.544 spacing 0.128 pitch 5.4 offset 1.0}
+    } \
+    $ledger_master {
+        M5 {width 0.12 spacing 0.072 pitch 4.0 offset 0.6}
+        M6 {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
+    }]
+# macro grids end inside the placement halo, so that the rails beside a macro keep their vias up to M5
+set macro_grid_halo 0.72
 # the default via arrays between these straps break the cut spacing rules of the kit
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114

@@ -64,7 +64,7 @@ reason = "the core holds its response stable from before it raises the acknowled
 
 # power
 # the workload's full-load window, and the grid fed at bump sites on the M9 straps:
-# every second strap of each net (43.2 um apart) at four rows 50 um apart
+# one strap in six of each net (43.2 um apart) at four rows 50 um apart
 [power]
 mode = "func"
 from_ns = "full_start_ns"
@@ -82,14 +82,14 @@ VDD = [
     ["M9", 32.40, 30.0], ["M9", 32.40, 80.0], ["M9", 32.40, 130.0], ["M9", 32.40, 180.0],
 ]
 VSS = [
-    ["M9", 310.56, 30.0], ["M9", 310.56, 80.0], ["M9", 310.56, 130.0], ["M9", 310.56, 180.0],
-    ["M9", 267.36, 30.0], ["M9", 267.36, 80.0], ["M9", 267.36, 130.0], ["M9", 267.36, 180.0],
-    ["M9", 224.16, 30.0], ["M9", 224.16, 80.0], ["M9", 224.16, 130.0], ["M9", 224.16, 180.0],
-    ["M9", 180.96, 30.0], ["M9", 180.96, 80.0], ["M9", 180.96, 130.0], ["M9", 180.96, 180.0],
-    ["M9", 137.76, 30.0], ["M9", 137.76, 80.0], ["M9", 137.76, 130.0], ["M9", 137.76, 180.0],
-    ["M9", 94.56, 30.0], ["M9", 94.56, 80.0], ["M9", 94.56, 130.0], ["M9", 94.56, 180.0],
-    ["M9", 51.36, 30.0], ["M9", 51.36, 80.0], ["M9", 51.36, 130.0], ["M9", 51.36, 180.0],
-    ["M9", 8.16, 30.0], ["M9", 8.16, 80.0], ["M9", 8.16, 130.0], ["M9", 8.16, 180.0],
+    ["M9", 310.20, 30.0], ["M9", 310.20, 80.0], ["M9", 310.20, 130.0], ["M9", 310.20, 180.0],
+    ["M9", 267.00, 30.0], ["M9", 267.00, 80.0], ["M9", 267.00, 130.0], ["M9", 267.00, 180.0],
+    ["M9", 223.80, 30.0], ["M9", 223.80, 80.0], ["M9", 223.80, 130.0], ["M9", 223.80, 180.0],
+    ["M9", 180.60, 30.0], ["M9", 180.60, 80.0], ["M9", 180.60, 130.0], ["M9", 180.60, 180.0],
+    ["M9", 137.40, 30.0], ["M9", 137.40, 80.0], ["M9", 137.40, 130.0], ["M9", 137.40, 180.0],
+    ["M9", 94.20, 30.0], ["M9", 94.20, 80.0], ["M9", 94.20, 130.0], ["M9", 94.20, 180.0],
+    ["M9", 51.00, 30.0], ["M9", 51.00, 80.0], ["M9", 51.00, 130.0], ["M9", 51.00, 180.0],
+    ["M9", 7.80, 30.0], ["M9", 7.80, 80.0], ["M9", 7.80, 130.0], ["M9", 7.80, 180.0],
 ]
 
 # structure
