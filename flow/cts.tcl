@@ -93,8 +93,9 @@ detailed_placement
 # scan chains by clock leaf
 # the chains were stitched by location before the tree, which left neighbours on different leaves and their
 # shift paths short of hold. Each chain keeps its flops and its ends, and now takes them leaf by leaf.
+# repair also drives data nets with clock inverters (CKINVDC), so those count as repeaters too
 proc is_repeater {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # the scan input that a net reaches, directly or through the buffers and inverter pairs that repair put on it
