@@ -20,6 +20,27 @@ set sram_middle [expr {($sram_bottom + $sram_top) / 2}]
 # unit clock gates beside the root
 # each gate goes to the middle of the die on the side of the SRAM row that holds most of its registers,
 # so that an idle unit leaves only the trunk and the gates' clock pins toggling
+# in order of name, or of place from west to east
+proc line_up {gates side {order name}} {
+    if {$side eq "north"} {
+        set y [expr {$::sram_top + 2 * $::macro_halo}]
+    } else {
+        set y [expr {$::sram_bottom - 2 * $::macro_halo - $::row_height}]
+    }
+    set x [expr {$::center_x - [llength $gates] * $::unit_gate_spacing / 2}]
+    if {$order eq "name"} {
+        set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+    } else {
+        set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
+    }
+    foreach inst $gates {
+        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + $::unit_gate_spacing}]
+    }
+    puts "[llength $gates] unit clock gates $side of the SRAM row"
+}
+
 set north {}
 set south {}
 foreach inst [$block getInsts] {
@@ -33,15 +54,8 @@ foreach inst [$block getInsts] {
     }
     if {$count && $sum / $count > $sram_middle} { lappend north $inst } else { lappend south $inst }
 }
-foreach {side gates y} [list north $north [expr {$sram_top + 2 * $macro_halo}] south $south [expr {$sram_bottom - 2 * $macro_halo - $row_height}]] {
-    set x [expr {$center_x - [llength $gates] * $unit_gate_spacing / 2}]
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        set x [expr {$x + $unit_gate_spacing}]
-    }
-    puts "[llength $gates] unit clock gates $side of the SRAM row"
-}
+line_up $north north
+line_up $south south
 detailed_placement
 set unit_gates [concat $north $south]
 
@@ -220,6 +234,13 @@ proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 # buffered nets below a clock net, and the register clock pins that they reach
 proc clock_subtree {net} {
     set nets [list $net]
@@ -239,6 +260,16 @@ proc clock_subtree {net} {
     list $nets $registers
 }
 
+# up to 32 registers spread over the list, which holds the shallow leaves first
+proc register_sample {registers} {
+    set step [expr {max(1, [llength $registers] / 32)}]
+    set sample {}
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+        lappend sample [lindex $registers $index]
+    }
+    return $sample
+}
+
 proc mean_arrival {iterms corner} {
     set sum 0.0
     set count 0
@@ -251,11 +282,190 @@ proc mean_arrival {iterms corner} {
     expr {$count ? $sum / $count : ""}
 }
 
-proc distance {iterm inst} {
-    lassign [$iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    from_dbu [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+# unit clock gates onto the root
+# the builder balances the units by buffers between the root and each gate. The gates move beside the root,
+# one buffer below it, and each gets the same delay back as a chain of buffers below it, which stops with its unit.
+estimate_parasitics -placement
+set gate_plans {}
+foreach gate $unit_gates {
+    lassign [clock_subtree [[$gate findITerm GCLK] getNet]] nets registers
+    set sample [register_sample $registers]
+    lappend gate_plans [list $gate $sample [mean_arrival $sample slow] [$gate getLocation]]
 }
+
+set removed 0
+foreach gate $unit_gates {
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    $input disconnect
+    $input connect $root_net
+    while {[$net getName] ne [$root_net getName] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set buffer [[driver $net] getInst]
+        set upper [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upper
+    }
+}
+
+set north {}
+set south {}
+foreach gate $unit_gates {
+    if {[from_dbu [lindex [$gate getLocation] 1]] > $sram_middle} { lappend north $gate } else { lappend south $gate }
+}
+line_up $north north x
+line_up $south south x
+puts "$removed buffers above the unit clock gates removed"
+
+# the gates share buffers by eight along their rows, since the root cannot drive all their clock pins within
+# the slew limit
+set trunk_index 0
+foreach side {north south} {
+    set row [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [set $side]]
+    for {set first 0} {$first < [llength $row]} {incr first $unit_gates_per_buffer} {
+        set group [lrange $row $first [expr {$first + $unit_gates_per_buffer - 1}]]
+        set name unit_clock_trunk_$trunk_index
+        incr trunk_index
+        set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+        set trunk_net [odb::dbNet_create $block ${name}_net]
+        $trunk_net setSigType CLOCK
+        [$trunk_buffer findITerm A] connect $root_net
+        [$trunk_buffer findITerm Y] connect $trunk_net
+        set x [expr {([lindex [[lindex $group 0] getLocation] 0] + [lindex [[lindex $group end] getLocation] 0]) / 2}]
+        set y [lindex [[lindex $group 0] getLocation] 1]
+        $trunk_buffer setLocation $x [expr {$side eq "north" ? $y + round($row_height * $dbu) : $y - round($row_height * $dbu)}]
+        $trunk_buffer setPlacementStatus PLACED
+        $trunk_buffer setDoNotTouch 1
+        foreach gate $group {
+            set input [$gate findITerm CLK]
+            $input disconnect
+            $input connect $trunk_net
+        }
+    }
+}
+detailed_placement
+
+proc add_link {gate master name} {
+    set output [$gate findITerm GCLK]
+    set lower [$output getNet]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set upper [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $upper setSigType CLOCK
+    $output disconnect
+    $output connect $upper
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $lower
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# other loads that hang above the link, such as macro clock buffers, move down with it
+proc drop_link {gate buffer} {
+    set output [$gate findITerm GCLK]
+    set upper [$output getNet]
+    set lower [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$upper getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$buffer getName]} { lappend loads $iterm }
+    }
+    $output disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $upper
+    $output connect $lower
+    foreach iterm $loads {
+        $iterm connect $lower
+    }
+}
+
+# links evenly from the gate to where the builder had put it, near the unit's first branches
+proc spread_chain {chain from to} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set count [llength $chain]
+    set index 1
+    foreach buffer $chain {
+        $buffer setLocation [expr {$from_x + ($to_x - $from_x) * $index / $count}] \
+            [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+        incr index
+    }
+}
+
+# chains of one link and more are tried, since a short one leaves a long wire, and the one that gives the
+# unit's registers their arrival in the built tree is kept
+proc chain_arrival {gate chain from to sample} {
+    spread_chain $chain $from $to
+    detailed_placement
+    estimate_parasitics -placement
+    mean_arrival $sample slow
+}
+
+# the top link, or the gate where the chain is empty, is sized to come nearest
+proc size_top {gate chain sample target} {
+    if {[llength $chain]} {
+        set top [lindex $chain 0]
+        set names $::clock_buffers
+    } else {
+        set top $gate
+        set names $::unit_gate_sizes
+    }
+    estimate_parasitics -placement
+    set best [list [expr {abs([mean_arrival $sample slow] - $target)}] [$top getMaster]]
+    foreach name $names {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq [$top getMaster]} continue
+        $top swapMaster $master
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_arrival $sample slow] - $target)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    $top swapMaster [lindex $best 1]
+}
+
+set link_master [[ord::get_db] findMaster $unit_chain_buffer]
+set bottom_master [[ord::get_db] findMaster $unit_chain_driver]
+set link_index 0
+set chains {}
+foreach plan $gate_plans {
+    lassign $plan gate sample target old_location
+    set from [$gate getLocation]
+    set travel [from_dbu [expr {abs([lindex $from 0] - [lindex $old_location 0]) + abs([lindex $from 1] - [lindex $old_location 1])}]]
+    set chain {}
+    set arrival [chain_arrival $gate $chain $from $old_location $sample]
+    set best [list [expr {abs($arrival - $target)}] 0]
+    set previous $arrival
+    while {[llength $chain] < $unit_chain_limit} {
+        set master [expr {[llength $chain] && $travel < $unit_chain_travel ? $link_master : $bottom_master}]
+        set chain [linsert $chain 0 [add_link $gate $master unit_clock_chain_$link_index]]
+        incr link_index
+        set arrival [chain_arrival $gate $chain $from $old_location $sample]
+        if {abs($arrival - $target) < [lindex $best 0]} { set best [list [expr {abs($arrival - $target)}] [llength $chain]] }
+        if {$arrival > $target && $arrival > $previous && [llength $chain] >= 3} break
+        set previous $arrival
+    }
+    while {[llength $chain] > [lindex $best 1]} {
+        drop_link $gate [lindex $chain 0]
+        set chain [lrange $chain 1 end]
+    }
+    set arrival [chain_arrival $gate $chain $from $old_location $sample]
+    size_top $gate $chain $sample $target
+    dict set chains [$gate getName] [list $gate $chain $target $sample $from $old_location]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# one arrival for every unit
+# a unit whose gate now lies far from its registers, such as the ingress, cannot come as early as the builder
+# had it, so the others are slowed to the latest one, which takes the skew between units out of their paths
+set unit_target 0.0
+dict for {name plan} $chains {
+    lassign $plan gate chain target sample
+    set unit_target [expr {max($unit_target, $target, [mean_arrival $sample slow])}]
+}
+dict for {name plan} $chains {
+    dict set chains $name [lreplace $plan 2 2 $unit_target]
+}
+puts [format "unit clock target %.1f ps at the slow corner" $unit_target]
 
 # macro clock buffers
 # each pin gets a buffer of its own beside the macro, legalized before its branch is picked: the channels have
@@ -293,30 +503,52 @@ proc macro_input_setup {macro} {
     return $worst
 }
 
-# macro clock pins onto their unit's register tree
-# each buffer is fed from the branch whose arrival leads the unit's registers by the window; that turns most of
-# the macros' input hold into setup margin on their address and data paths
+proc distance {iterm inst} {
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    from_dbu [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# the unit gate above a net, through the chain
+proc unit_gate {net} {
+    set inst [[driver $net] getInst]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set inst [[driver [[$inst findITerm A] getNet]] getInst]
+    }
+    return $inst
+}
+
+# macro clock pins onto their unit's tree
+# each buffer is fed from the branch or chain link whose arrival leads the unit's registers by the window; that
+# turns most of the macros' input hold into setup margin on their address and data paths
 lassign $macro_clock_lead lead_least lead_most
 set lead_middle [expr {($lead_least + $lead_most) / 2.0}]
+set unit_taps {}
 set macro_lines {}
 set misses 0
 foreach item $macro_clocks buffer $macro_buffers {
     lassign $item pin unit_net
-    lassign [clock_subtree $unit_net] nets registers
-    set sample [lrange $registers 0 63]
+    set gate [unit_gate $unit_net]
+    if {![dict exists $unit_taps [$gate getName]]} {
+        lassign [clock_subtree [[$gate findITerm GCLK] getNet]] nets registers
+        set taps {}
+        if {[llength [lindex [dict get $chains [$gate getName]] 1]]} { set nets [lrange $nets 1 end] }
+        foreach net $nets {
+            lappend taps [list $net [driver $net] [rise_arrival [sta_pin [driver $net]] slow]]
+        }
+        dict set unit_taps [$gate getName] [list [register_sample $registers] $taps]
+    }
+    lassign [dict get $unit_taps [$gate getName]] sample taps
     set registers_slow [mean_arrival $sample slow]
     set target [expr {$registers_slow - $lead_middle}]
     set input [$buffer findITerm A]
 
     set ranked {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set arrival [rise_arrival [sta_pin $iterm] slow]
-            if {$arrival eq ""} continue
-            set reach [distance $iterm $buffer]
-            lappend ranked [list [expr {abs($arrival + $macro_buffer_delay + 0.1 * $reach - $target)}] $net]
-        }
+    foreach tap $taps {
+        lassign $tap net output arrival
+        set reach [distance $output $buffer]
+        if {$arrival eq "" || $reach > $macro_tap_reach} continue
+        lappend ranked [list [expr {abs($arrival + $macro_buffer_delay + $macro_wire_delay * $reach - $target)}] $net]
     }
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_candidates - 1}]] {
@@ -331,13 +563,142 @@ foreach item $macro_clocks buffer $macro_buffers {
         if {$lead >= $lead_least && $lead <= $lead_most} break
     }
     $input connect [lindex $best 1]
+
+    # the buffer's size moves the lead by a few ps, which the branches alone cannot
+    set lead [lindex $best 0]
+    if {$lead < $lead_least || $lead > $lead_most} {
+        set best [list [expr {abs($lead - $lead_middle)}] [$buffer getMaster]]
+        foreach name $macro_clock_buffer_sizes {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq [$buffer getMaster]} continue
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            set miss [expr {abs($registers_slow - [rise_arrival [sta_pin $pin] slow] - $lead_middle)}]
+            if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+        }
+        $buffer swapMaster [lindex $best 1]
+    }
 }
+detailed_placement
 estimate_parasitics -placement
+
+# the macro branches load their units' trees, so each chain is tuned again. Links come and go at its top,
+# above every macro branch, which keeps the leads.
+foreach name [dict keys $chains] {
+    lassign [dict get $chains $name] gate chain target sample from to
+    set arrival [chain_arrival $gate $chain $from $to $sample]
+    while 1 {
+        set miss [expr {abs($arrival - $target)}]
+        if {$arrival > $target && [llength $chain] > 1} {
+            set master [[lindex $chain 0] getMaster]
+            drop_link $gate [lindex $chain 0]
+            set trial [lrange $chain 1 end]
+            set trial_arrival [chain_arrival $gate $trial $from $to $sample]
+            if {abs($trial_arrival - $target) < $miss} {
+                set chain $trial
+                set arrival $trial_arrival
+                continue
+            }
+            set chain [linsert $trial 0 [add_link $gate $master unit_clock_chain_$link_index]]
+            incr link_index
+        } elseif {$arrival < $target && [llength $chain] < $unit_chain_limit} {
+            set trial [linsert $chain 0 [add_link $gate $link_master unit_clock_chain_$link_index]]
+            incr link_index
+            set trial_arrival [chain_arrival $gate $trial $from $to $sample]
+            if {abs($trial_arrival - $target) < $miss} {
+                set chain $trial
+                set arrival $trial_arrival
+                continue
+            }
+            drop_link $gate [lindex $trial 0]
+        }
+        break
+    }
+    set arrival [chain_arrival $gate $chain $from $to $sample]
+    size_top $gate $chain $sample $target
+    foreach buffer $chain { $buffer setDoNotTouch 1 }
+    dict set chains $name [list $gate $chain $target $sample $from $to]
+}
+foreach buffer $macro_buffers {
+    $buffer setDoNotTouch 1
+}
+detailed_placement
+estimate_parasitics -placement
+
+# leads still outside the window once the chains settled
+# a macro clocked too early gets delay links ahead of its buffer, and one clocked too late moves to an earlier
+# branch of its unit, the gate's own output included
+proc macro_lead {pin sample} {
+    estimate_parasitics -placement
+    expr {[mean_arrival $sample slow] - [rise_arrival [sta_pin $pin] slow]}
+}
+
+set delay_master [[ord::get_db] findMaster $macro_delay_buffer]
+set delay_index 0
+set trimmed 0
+foreach item $macro_clocks buffer $macro_buffers {
+    lassign $item pin unit_net
+    set gate [unit_gate $unit_net]
+    lassign [dict get $unit_taps [$gate getName]] sample taps
+    set lead [macro_lead $pin $sample]
+    if {$lead >= $lead_least && $lead <= $lead_most} continue
+    incr trimmed
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+
+    if {$lead < $lead_least} {
+        set best [list $lead [$input getNet]]
+        lassign [clock_subtree [[$gate findITerm GCLK] getNet]] nets registers
+        foreach net $nets {
+            set source [driver $net]
+            if {$source eq "" || [distance $source $buffer] > $macro_tap_reach} continue
+            $input disconnect
+            $input connect $net
+            set trial [macro_lead $pin $sample]
+            if {abs($trial - $lead_middle) < abs([lindex $best 0] - $lead_middle)} { set best [list $trial $net] }
+        }
+        $input disconnect
+        $input connect [lindex $best 1]
+        $buffer setDoNotTouch 1
+        continue
+    }
+
+    set links {}
+    while {$lead > $lead_most && [llength $links] < $macro_delay_limit} {
+        set upper [$input getNet]
+        set link [odb::dbInst_create $block $delay_master macro_clock_delay_$delay_index]
+        set link_net [odb::dbNet_create $block macro_clock_delay_net_$delay_index]
+        incr delay_index
+        $link_net setSigType CLOCK
+        [$link findITerm A] connect $upper
+        [$link findITerm Y] connect $link_net
+        $input disconnect
+        $input connect $link_net
+        lassign [$buffer getLocation] x y
+        $link setLocation $x [expr {$y + ([llength $links] + 1) * round($row_height * $dbu)}]
+        $link setPlacementStatus PLACED
+        lappend links $link
+        set previous $lead
+        set lead [macro_lead $pin $sample]
+        if {$lead < $lead_least && $lead_least - $lead > $previous - $lead_most} {
+            $input disconnect
+            $input connect $upper
+            odb::dbInst_destroy $link
+            odb::dbNet_destroy $link_net
+            set links [lrange $links 0 end-1]
+            break
+        }
+    }
+    foreach link $links { $link setDoNotTouch 1 }
+    $buffer setDoNotTouch 1
+}
+detailed_placement
+estimate_parasitics -placement
+puts "$trimmed macro clock leads trimmed, $delay_index delay links"
 
 foreach item $macro_clocks {
     lassign $item pin unit_net
-    lassign [clock_subtree $unit_net] nets registers
-    set sample [lrange $registers 0 63]
+    lassign [dict get $unit_taps [[unit_gate $unit_net] getName]] sample taps
     set registers_slow [mean_arrival $sample slow]
     set registers_fast [mean_arrival $sample fast]
     set macro_slow [rise_arrival [sta_pin $pin] slow]
@@ -351,21 +712,21 @@ foreach item $macro_clocks {
 }
 lappend macro_lines "slow / fast; $misses of [llength $macro_clocks] macro clock pins outside the lead of $lead_least to $lead_most ps at the slow corner"
 
-# depth of the unit gates below the root
+# depth of the unit gates below the root, and their chains
 set gate_lines {}
-foreach inst $unit_gates {
-    set net [[$inst findITerm CLK] getNet]
+dict for {name plan} $chains {
+    lassign $plan gate chain target sample
+    set links [llength $chain]
+    set net [[$gate findITerm CLK] getNet]
     set depth 0
     while {$net ne "NULL" && [$net getName] ne [$root_net getName]} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
+        set source [driver $net]
+        if {$source eq ""} break
         incr depth
-        set net [[$driver findITerm A] getNet]
+        set net [[[$source getInst] findITerm A] getNet]
     }
-    lappend gate_lines [format "%-44s %d buffers below the root" [$inst getName] $depth]
+    lappend gate_lines [format "%-44s %d buffers below the root, %2d in its chain, registers %6.1f ps (built %6.1f)" \
+        [$gate getName] $depth $links [mean_arrival $sample slow] $target]
 }
 
 set lines [list [format "root %s at %.2f %.2f um" [$root getName] \

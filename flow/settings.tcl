@@ -151,11 +151,27 @@ set clock_trunk_layers M6-M7
 set unit_clock_gate_pattern {*u_clock_gate.u_icg}
 set unit_gate_spacing 2.0
 set macro_clock_pins {clk wclk rclk}
+set unit_gates_per_buffer 8
+# sizes for a gate that drives its unit's tree itself
+set unit_gate_sizes {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
+# the chain below a unit gate carries the delay that the builder had put above it
+set unit_chain_buffer BUFx4_ASAP7_75t_L
+set unit_chain_driver BUFx12f_ASAP7_75t_L
+# a gate that moved further than this, in um, to reach the root gets strong links to carry the clock back
+set unit_chain_travel 60
+set unit_chain_limit 16
 # macro clock pins lead their unit's registers by this window, in ps
 set macro_clock_lead {30 40}
-set macro_clock_candidates 6
+set macro_clock_candidates 10
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_buffer_delay 18
+set macro_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# a macro clocked too early takes up to this many delay links ahead of its buffer
+set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_delay_limit 4
+# estimate of a macro clock branch, in ps and ps per um, and the farthest branch taken, in um
+set macro_buffer_delay 40
+set macro_wire_delay 0.2
+set macro_tap_reach 120
 set small_tree_buffer BUFx4_ASAP7_75t_L
 
 # timing repair after the tree
