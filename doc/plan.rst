@@ -393,8 +393,14 @@ From that RTL the floorplan stage counts 12,535.6 um2 of cells, 1,373.4 um2 of g
 At 56% this gives a core of 339.12 by 210.33 um (71,327 um2) and a die of 343.44 by 214.65 um (73,720 um2), with a 2.16 um margin on each side.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
+The statement of work sizes one sign-off run on this machine at about 110,000 synthesized cells, and synthesis gives 83,855.
+The routed layout adds the port buffers, the clock tree and the hold cells on top, about 113,000 logic, clock and repair cells without taps and fill, and a whole sign-off run of that layout takes under two hours on eight cores (run ``signoff-third``).
+
 The crossbar carries 1,024 wires east-west across the middle of the die.
-At the M4 and M6 pitches of 0.144 and 0.192 um a 30 um band offers about 365 tracks on the two layers, so the long runs also use M6 over the read band and the SRAM row, and the band's M4 and M6 are held under 60% at global route.
+At the M4 and M6 pitches of 0.144 and 0.192 um a 30 um band offers about 365 tracks on the two layers, so the long runs also use M6 over the read band and the SRAM row.
+At global route the band's M4 reaches about 67% of the router's adjusted capacity and its M6 about 53% (run ``tree-trial-2``), above the 60% that the first plan set as a margin for detours.
+The routed layout shows no cost from it: the nets that the crossbar and the banks' read registers drive over more than 10 um are routed at 1.04 times the box of their pins (median 1.025, 24 of 1,311 over 1.25 times), 57% of that wire on M4 and 14% on M6, and the router's violations fall from 12,771 after its first pass to none after its eighth.
+The band is therefore held to routing without detour, which ``make crossbar-detour`` measures, and its M4 at global route to about 70%.
 
 Budgets
 -------
@@ -423,6 +429,26 @@ Clock tree
 ----------
 
 The core tree's root sits at the centre of the die, fed from the west pin, with its trunk on M6 and M7 over the SRAM row.
-The unit clock gates sit within one tree level of the root.
-SRAM clock pins hang on their bank's register tree on a branch 30 to 40 ps shorter than the bank's flops, which turns most of the macros' 50 ps input hold into setup margin on the address and data paths.
+The unit clock gates stand in two rows beside the root, north and south of the SRAM row, each one buffer below the root: four trunk buffers on the root net drive eight gates each.
+Below each gate a chain of buffers carries the gated clock to where its unit's tree begins, and the chains bring every unit's registers to one arrival, that of the latest unit.
+The latest is the ingress, whose registers lie along the whole north band, far from its gate.
+The registers that are never gated (the credit, completion and link registers) hang on the root's own tree.
+
+SRAM clock pins hang on their unit's tree, each through a buffer of its own beside the macro, on a branch that leads the unit's registers by 30 to 40 ps at the slow corner.
+That turns most of the macros' 50 ps input hold into setup margin on the address and data paths.
+A pin that no branch within 120 um brings into the window takes up to four delay links ahead of its buffer when it is early, or the earliest branch within reach when it is late, and keeps the nearest lead that these give.
 Delay cells are used on macro inputs only.
+
+Power grid
+----------
+
+The cell rows take ``VDD`` and ``VSS`` rails on M1 and M2.
+Above them the core grid has straps on M5 every 5.4 um and on M6 and M7 every 10.8 um, and a mesh of M8 and M9 straps 2.0 um wide, a pair every 7.2 um, which the next level feeds from its bumps.
+Every sixth ``VDD`` strap on M9 lies under a bump column, 43.2 um apart, with its ``VSS`` strap beside it.
+Each macro joins its M4 supply rails to the core grid through a grid of its own, which ends 0.72 um from the macro, inside the placement halo, so that the cell rails beside the macro keep their vias up to M5.
+The SRAMs take M5 straps every 4.0 um, the ledgers M5 and M6 straps, and the outstanding tables, which draw the most current for their area, M5 every 2.0 um, M6 every 2.4 um and M7 every 5.4 um.
+
+The static drop is limited to 3% of the supply on each supply net.
+The analysis takes the full-load window of the workload run and adds three parts: the standard cells' power from the workload's activity with the extracted parasitics, the macros' own power from their Liberty views over the same window, and the specification's IR figure for each macro (1.5 mW for each 256x128 SRAM and 0.6 mW for each register file and ledger) on top.
+The specification gives those figures as each macro's whole power for IR analysis, so adding them to the Liberty power makes the drop more conservative than the specification asks.
+The current enters at 32 feed points a net on M9, one a bump on a grid of 43.2 by 50 um.

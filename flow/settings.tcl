@@ -188,7 +188,8 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # the margin after the tree covers the routes to come, so hold is only met here
 set route_hold_margin 0
 set crossbar_layers {M4 M6}
-set crossbar_usage_limit 60.0
+# the band routes without detour at about 67% of the adjusted capacity on M4
+set crossbar_usage_limit 70.0
 
 # detailed route and fill
 # the placer asks for fillers of every threshold flavour in the rows
