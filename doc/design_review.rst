@@ -127,3 +127,69 @@ These cases were found by reading the plan, and were then run on the design.
      - high
      - The output buffer has four entries.
      - ``move_pool``: issue interval of the one-bank rails after a move
+
+Third review
+============
+
+The changes made after the RTL freeze were reviewed in the same way, by a reviewer who saw only the statement of work, the plan and the changes: the clock tree with its unit clock gates one buffer below the root (rows T), the header credit of the first ECO (rows E) and the moved flags of the second ECO (rows M).
+Rows marked "holds" are cases that were worked through and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The four trunk buffers that feed the unit clock gates stand in the gate rows north and south of the SRAM row, so the root net crosses the row to reach them. A trial with this structure measured 86 ps of slew at the trunk buffers' inputs at SS, over the tree's 45 ps setting.
+     - high
+     - None in the structure: the case was run. With the trunk buffers in the gate rows the root's output reaches 57 ps at SS, and sign-off's slew limits hold at every clock pin in both modes at every corner (run ``tree-trial-2``).
+     - sign-off ``electrical`` and ``clocks`` checks on the final layout
+   * - T2
+     - An SRAM clock pin that no branch brings into the lead window could be moved to its unit gate's own output, a stub of up to 150 um on an ICGx2 output at the die centre, which gives over 130 ps of slew at SS and retimes the whole unit.
+     - high
+     - A macro clock buffer takes an earlier branch only within 120 um of that branch's driver, and a pin that cannot reach the window keeps the nearest lead that the branches give.
+     - sign-off ``electrical`` check; the lead table of the clock tree stage
+   * - T3
+     - Every gated unit moves to one common arrival while the never-gated leaves (credit, completion and link registers) keep theirs, so the paths between them, and the scan links at leaf changes, shift by up to 30 ps in setup or hold. The clock gates' enables also reach gates nearer the root.
+     - medium
+     - The shift is timed and repaired in the flow, and both modes are signed off at SS and FF with the enables of the clock gates as timing ends.
+     - sign-off ``slack`` in both modes and corners; the hold-cell count of the run record
+   * - E1
+     - The ID register reads version 1 on both the base and the first ECO. A rail engine built for the base returns 4 credits a chunk at cost 4 to a revision that debits 5, and with a pool of 64 the rail falls below 5 credits after 60 chunks and holds every phase.
+     - medium
+     - The ID register's version field tells the revisions apart, and the interface gives the credit rule for each version.
+     - ``registers``: ID read on each revision
+   * - E2
+     - The debit of cost + 1 puts a 9-bit increment in series with the credit subtract on a routed layout whose credit update had 37 ps of setup.
+     - low
+     - None unless the ECO's timing misses; the increment can fold into the subtract as a carry-in.
+     - sign-off ``slack`` of the first ECO, path to ``credit_q``
+   * - E3
+     - holds: ``credit > cost`` is ``credit >= cost + 1``, and ``credit > 2 cost + 1`` is ``credit >= 2 (cost + 1)``. At cost 64 a two-bank rail with 129 credits issues one chunk and keeps 64, and with 130 issues both; at cost 255 the thresholds are 256 and 512, within the 10-bit debit.
+     - none
+     - none needed
+     - ``move_pool`` and ``errors`` of the first ECO
+   * - M1
+     - On the base, offset 0x030 is unmapped and reads 0 with OKAY, so firmware that reads MOVED as 0 cannot tell "no move" from "no register".
+     - medium
+     - The ID register's version field tells the revisions apart.
+     - ``registers``: ID read on each revision
+   * - M2
+     - The interface says the fabric holds the request's data stable from before it raises the request, but a MOVED write loads its clear mask on the edge that raises the request.
+     - low
+     - The rule states the exception: the core reads the mask only after its two synchronizer stages, and the path is bounded to one core period.
+     - sign-off ``crossings`` of the second ECO; ``moved_flags``
+   * - M3
+     - A fabric reset that meets a MOVED write may clear the flags or not, depending on whether the request was raised before the reset, and the response is lost either way. The interface states this only for START.
+     - low
+     - The interface lists MOVED writes among the accesses that a fabric reset may cut, with both outcomes.
+     - ``resets`` of the second ECO
+   * - M4
+     - holds: a move and a clearing write of the same flag in one core cycle leave the flag set, and the bench checks the clear one cycle before, in and after the move. A clearing write opens the sequencer's clock gate for one cycle, in which no advance, move or count can change.
+     - none
+     - none needed
+     - ``moved_flags`` of the second ECO

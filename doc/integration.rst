@@ -44,8 +44,9 @@ Placement and power
 The die is 343.44 by 214.65 um.
 Pins sit on M3 and M5 on the north and south edges and on M4 on the west edge, with the host stream on the north edge, the rails on the south edge in rail order from the west, and AHB-Lite, clocks, resets and test on the west edge.
 Signals use M1 to M7; M8 and M9 carry only the supply mesh.
-``VDD`` and ``VSS`` alternate on M9 straps 1.6 um wide at a 21.6 um pitch across the die.
-The next level feeds them at bump sites on those straps; the sign-off IR-drop figure takes 32 feed points a net, on a grid of 43.2 by 50 um.
+``VDD`` and ``VSS`` run on M8 and M9 straps 2.0 um wide, a pair every 7.2 um with 1.0 um between the two nets, across the whole die.
+Every sixth ``VDD`` strap on M9 lies on a bump column, 43.2 um apart, with its ``VSS`` strap beside it.
+The next level feeds them at bump sites on those straps; the sign-off IR-drop figure takes 32 feed points a net, on a grid of 43.2 by 50 um, so a chip grid that feeds fewer points, or feeds them through a drop of its own, adds to the block's figure.
 
 Clocks, resets and test
 =======================
