@@ -29,8 +29,11 @@ step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rp
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-bad
 step equivalence-routed make equiv-final
-step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" > build/logs/signoff.log 2>&1; status=$?; tail -n 60 build/logs/signoff.log; exit $status'
-for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad vt-mix vt-mix-bad; do
+# only a verdict of SIGNOFF PASS signs the block off; SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
+step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_RECORD:+--record} > build/logs/signoff.log 2>&1; status=$?
+    tail -n 60 build/logs/signoff.log; [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/logs/signoff.log'
+for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad \
+    vt-mix vt-mix-bad hold-cells crossbar-detour routed-pictures; do
     step "$target" make "$target"
 done
 
