@@ -175,7 +175,7 @@ if {$max_routing_layer ne $top_layer} {
 }
 
 # scan chains
-# repair may have put buffers and inverter pairs into the chains, so each link is traced through them
+# repair may have put buffers, clock inverters and inverter pairs into the chains, so each link is traced through them
 proc chain_reach {net} {
     set flops {}
     set ports {}
@@ -192,7 +192,7 @@ proc chain_reach {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend flops $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
