@@ -38,6 +38,7 @@ EQUIV_MACRO_LIBS = $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,fakeram_256x128 fakeregfi
 # the clock gate that the RTL instantiates
 EQUIV_RTL_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_MACRO_LIBS)
 EQUIV_BUDGET ?= 600
+DESIGN_JSON ?= design.json
 
 # netlist of a layout: database, netlist (none if empty), copy for the check, ports left off the copy
 # the libraries tell which cells have a timing view; the others are left out
@@ -55,7 +56,19 @@ cp -r $(3) $(1)/in/hints
 $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_RTL_LIBS)) $(addprefix --remove-port ,$(4)) \
 	--threads $(NUM_THREADS) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	|| { cat $(1)/ref.log; exit 1; }
-python3 tools/equiv_job.py --design design.json --reference in/ref.v --netlist in/net.v --hints in/hints \
+python3 tools/equiv_job.py --design $(DESIGN_JSON) --reference in/ref.v --netlist in/net.v --hints in/hints \
+	$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) $(addprefix --constant ,$(5)) \
+	--threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --output $(1)/job.yaml
+endef
+
+# job folder for two netlists of one design: folder, golden netlist, netlist, boxes of the reference, held inputs
+# the golden netlist stands where the reference would, so its structure leads the search and no hints are needed
+define netlist_job
+rm -rf $(1)/in && mkdir -p $(1)/in/hints
+cp $(2) $(1)/in/golden.v
+cp $(3) $(1)/in/net.v
+cp $(4) $(1)/in/golden.v.boxes
+python3 tools/equiv_job.py --design $(DESIGN_JSON) --reference in/golden.v --netlist in/net.v --hints in/hints \
 	$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) $(addprefix --constant ,$(5)) \
 	--threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --output $(1)/job.yaml
 endef
