@@ -371,3 +371,96 @@ crossbar-detour: $(FINAL)/$(TOP).def
 		$(call layout_script,scripts/crossbar_detour.tcl,$(CHECKS)/crossbar_detour.log)
 	grep '^crossbar\|^longest\|^nets\|^layer' $(CHECKS)/crossbar_detour.log > $(CHECKS)/crossbar_detour.rpt
 	cat $(CHECKS)/crossbar_detour.rpt
+
+# functional ECOs on the routed base layout
+# each revision patches its own copy of the sources and starts from the base's final database, so that either
+# can ship without the other
+ECOS := eco1 eco2
+ECO_SOURCES := $(shell find rtl model tb macros doc constraints -type f) design.json
+
+.PHONY: $(ECOS) $(addprefix equiv-,$(ECOS)) $(addprefix scan-shift-,$(ECOS))
+
+$(BUILD)/final.odb: $(FINAL)/$(TOP).def ;
+
+define eco_rules
+$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).gds
+
+$(BUILD_ROOT)/$(1)/stamps/%.sha: $(BUILD_ROOT)/$(1)/% FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$< | cmp -s - $$@ || sha256sum $$< > $$@
+
+$(BUILD_ROOT)/$(1)/logs:
+	mkdir -p $$@
+
+# patched sources; the manifest is rewritten only when their content changes
+$(BUILD_ROOT)/$(1)/src/manifest.sha: $(call source_stamps,eco/$(1).patch $(ECO_SOURCES))
+	rm -rf $(BUILD_ROOT)/$(1)/src.new && mkdir -p $(BUILD_ROOT)/$(1)/src.new
+	cp -r rtl model tb macros doc design.json constraints $(BUILD_ROOT)/$(1)/src.new/
+	patch -s -p1 -d $(BUILD_ROOT)/$(1)/src.new < eco/$(1).patch
+	cd $(BUILD_ROOT)/$(1)/src.new && find . -type f | LC_ALL=C sort | xargs sha256sum > ../manifest.new
+	if cmp -s $(BUILD_ROOT)/$(1)/manifest.new $$@; then \
+		rm -rf $(BUILD_ROOT)/$(1)/src.new $(BUILD_ROOT)/$(1)/manifest.new; \
+	else \
+		rm -rf $(BUILD_ROOT)/$(1)/src && mv $(BUILD_ROOT)/$(1)/src.new $(BUILD_ROOT)/$(1)/src \
+			&& mv $(BUILD_ROOT)/$(1)/manifest.new $$@; \
+	fi
+
+# the copy's design file, with paths from the repository root
+$(BUILD_ROOT)/$(1)/design.json: $(BUILD_ROOT)/$(1)/src/manifest.sha scripts/eco_design.py
+	python3 scripts/eco_design.py $(BUILD_ROOT)/$(1)/src --output $$@
+
+$(BUILD_ROOT)/$(1)/synth/rtl.f: $(BUILD_ROOT)/$(1)/design.json
+	mkdir -p $(BUILD_ROOT)/$(1)/synth
+	python3 -c 'import json; d = json.load(open("$$<")); print("\n".join(["+incdir+" + i for i in d["inc"]] + d["files"]))' > $$@
+
+$(BUILD_ROOT)/$(1)/synth/$(TOP).v: $(BUILD_ROOT)/$(1)/synth/rtl.f $(call source_stamps,tools/synth.tcl)
+	$$(call synthesize,$(BUILD_ROOT)/$(1)/synth/rtl.f,$(BUILD_ROOT)/$(1)/src/$(FUNC_SDC),$(BUILD_ROOT)/$(1)/synth)
+
+# the patch stage writes the routed database that the final stage reads
+$(BUILD_ROOT)/$(1)/routed.odb: private BUILD = $(BUILD_ROOT)/$(1)
+$(BUILD_ROOT)/$(1)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(BUILD_ROOT)/$(1)/routed.odb: $(call output_stamp,final.odb) $(BUILD_ROOT)/$(1)/stamps/synth/$(TOP).v.sha \
+		$(call source_stamps,flow/eco.tcl $(LATE_COMMON) $(FUNC_SDC)) | $(BUILD_ROOT)/$(1)/logs
+	BASE_DIR=$(BUILD_ROOT)/$(TOP) $$(call layout_stage,eco)
+
+$(BUILD_ROOT)/$(1)/final/$(TOP).def: private BUILD = $(BUILD_ROOT)/$(1)
+$(BUILD_ROOT)/$(1)/final/$(TOP).def: $(BUILD_ROOT)/$(1)/stamps/routed.odb.sha \
+		$(call source_stamps,flow/final.tcl flow/integration_checks.tcl $(LATE_COMMON) $(FUNC_SDC))
+	$$(call layout_stage,final)
+
+$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final/$(TOP).v: $(BUILD_ROOT)/$(1)/final/$(TOP).def ;
+
+$(BUILD_ROOT)/$(1)/final/$(TOP).gds: $(BUILD_ROOT)/$(1)/stamps/final/$(TOP).def.sha $(call source_stamps,flow/merge_gds.py)
+	klayout -zz -r flow/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd def_file=$(BUILD_ROOT)/$(1)/final/$(TOP).def -rd top_name=$(TOP) -rd lef_files="$(GDS_LEFS)" \
+		-rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd gds_file=$$@ > $(BUILD_ROOT)/$(1)/logs/merge_gds.log 2>&1 \
+		|| { tail -20 $(BUILD_ROOT)/$(1)/logs/merge_gds.log; exit 1; }
+
+# the routed netlist against the patched RTL, in two proofs: the RTL against its synthesis, and that netlist
+# against the routed one. The routed netlist is the base's outside the copied cones, so the synthesis hints
+# do not fit it.
+$(BUILD_ROOT)/$(1)/equiv/final_functional.v: $(BUILD_ROOT)/$(1)/final/$(TOP).def
+	$$(call layout_netlist,$(BUILD_ROOT)/$(1)/final.odb,,$$@,scan_out)
+
+equiv-$(1): private DESIGN_JSON = $(BUILD_ROOT)/$(1)/design.json
+equiv-$(1): private RTL_FILES = $$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("$(BUILD_ROOT)/$(1)/design.json"))["files"]))')
+equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth/$(TOP).v scripts/drop_outputs.py
+	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/synth,$(BUILD_ROOT)/$(1)/synth/$(TOP).v,$(BUILD_ROOT)/$(1)/synth/hints)
+	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/synth)
+	python3 scripts/drop_outputs.py $(BUILD_ROOT)/$(1)/synth/$(TOP).v --port scan_out \
+		--output $(BUILD_ROOT)/$(1)/equiv/synth_functional.v
+	$$(call netlist_job,$(BUILD_ROOT)/$(1)/equiv/final,$(BUILD_ROOT)/$(1)/equiv/synth_functional.v,$$<,\
+		$(BUILD_ROOT)/$(1)/equiv/synth/in/ref.v.boxes,scan_en=0)
+	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
+
+# the chains as the patch stage left them
+scan-shift-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).v $(CHECKS)/cells.f
+	mkdir -p $(BUILD_ROOT)/$(1)/checks
+	echo $$< | cat $(CHECKS)/cells.f - > $(BUILD_ROOT)/$(1)/checks/routed.f
+	$$(call scan_shift_run,$(BUILD_ROOT)/$(1)/checks/routed.f,$(BUILD_ROOT)/$(1)/scan_chains.rpt,$(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log) \
+		|| { grep '^scan shift' $(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log; exit 1; }
+	grep '^scan shift: [0-9]* of' $(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log
+endef
+
+$(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))

@@ -22,3 +22,4 @@ check-route,2026-12-25,9c62364,test command,16,113614,13.0,0,5.7,0,0,71327,fresh
 route-d16-porthold-rebuild,2026-12-25,8e41923,detailed route,16,114054,7.9,0,13.3,,0,71327,rebuild of route-d16-porthold to GDS with its recorded figures; full-size GDS (173.6 MB) and SPEF (226.1 MB); the short files did not reproduce
 tree-trial-1,2026-12-25,3797f70+,detailed route,16,113043,17.0,0,6.8,0,0,71327,denser grid and unit gates one buffer below the root; sign-off drc passes; sign-off slack fails on rail 0 (-25.9 setup -26.7 hold) because chain nets shared their cells' names; flow figures
 tree-trial-2,2026-12-25,4e0ec50,detailed route,16,113023,21.5,0,7.1,0,0,71327,units balanced to the ingress arrival; SRAM lead pass; sign-off slack electrical gatesim and power pass; IR 2.67% on VDD; 6861 hold cells; 20 of 40 SRAM leads in window
+eco1-flow,2026-12-25,97702bd+,detailed route,16,114162,-225.4,-17858.9,5.7,,1906,71327,first ECO from the routed base: 160 registers changed; 1712 cells added and 16 moved against 1195 allowed; 20 spares; proof of the patched layout inconclusive at the 600 s budget; not landed

@@ -1,0 +1,1187 @@
+source flow/common.tcl
+source flow/corners.tcl
+
+# base layout with its own parasitics
+set base_dir $::env(BASE_DIR)
+set ::clock_tree_built 1
+read_corner_views
+read_db $base_dir/final.odb
+read_mode_constraints
+foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [set ${corner}_libs]
+}
+foreach scene [timing_scenes] {
+    read_spef -corner $scene $base_dir/final/${top}_[string map {shift_ {}} $scene].spef
+}
+read_mode_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set lines [list "base" {*}[timing_lines]]
+
+# start state
+set base_places {}
+foreach inst [$block getInsts] {
+    dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+        [$inst isDoNotTouch]]
+}
+
+# netlists
+# both are flat and come from the same synthesis, so register, macro and port names match, while gates and nets
+# differ even where the logic is the same
+proc master_outputs {master_name} {
+    global output_pins
+    if {![info exists output_pins($master_name)]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} { error "no LEF view of $master_name" }
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT"} { lappend pins [$mterm getName] }
+        }
+        set output_pins($master_name) $pins
+    }
+    return $output_pins($master_name)
+}
+
+proc net_names {expression} {
+    set expression [string trim $expression]
+    if {[string index $expression 0] ne "\{"} {
+        return [list [string trim $expression]]
+    }
+    set names {}
+    foreach item [split [string range $expression 1 end-1] ,] {
+        lappend names [string trim $item]
+    }
+    return $names
+}
+
+proc read_netlist {side file} {
+    upvar #0 ${side}_master master ${side}_pins pins ${side}_driver driver ${side}_outputs outputs
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set outputs {}
+    foreach {all direction range name} [regexp -all -inline -line {^\s+(input|output)\s+(\[\d+:\d+\])?\s*(\S+);} $text] {
+        if {$direction ne "output"} continue
+        if {$range eq ""} {
+            lappend outputs $name
+        } else {
+            regexp {\[(\d+):(\d+)\]} $range -> high low
+            for {set bit $low} {$bit <= $high} {incr bit} { lappend outputs "$name\[$bit\]" }
+        }
+    }
+    foreach {all cell name body} [regexp -all -inline {\n  (\S+) (\\\S+|\S+)\s+\(([^;]*)\n  \);} $text] {
+        set master($name) $cell
+        set connections {}
+        set outs [master_outputs $cell]
+        foreach {all pin expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+            set nets [net_names $expression]
+            if {[llength $nets] == 1} {
+                set bits [list $pin [lindex $nets 0]]
+            } else {
+                set bits {}
+                set index [llength $nets]
+                foreach net $nets { lappend bits "$pin\[[incr index -1]\]" $net }
+            }
+            foreach {bit net} $bits {
+                lappend connections $bit $net
+                if {$bit in $outs || [regsub {\[\d+\]$} $bit {}] in $outs} {
+                    set driver($net) [list $name $bit]
+                }
+            }
+        }
+        set pins($name) $connections
+    }
+}
+
+proc kind_of {master_name} {
+    switch -glob -- $master_name {
+        DFF* - SDF* { return flop }
+        ICG* { return gate }
+        TIEHI* { return one }
+        TIELO* { return zero }
+        BUF* { return buffer }
+        fake* { return macro }
+        default { return logic }
+    }
+}
+
+# cell function without drive strength and threshold flavour
+proc family {master_name} {
+    regsub {_ASAP7_75t_.*$} $master_name {} name
+    regsub {(x[0-9]+p?[0-9]*f?(DC)?|xp[0-9]+)$} $name {} name
+    return $name
+}
+
+# the value of a net under random patterns, as a number shared by both netlists
+# registers, ports and macro outputs of the same name get the same patterns on both sides. In each word every
+# register or port field takes a bias of its own (even, mostly zeros, nearly all zeros, mostly ones or nearly
+# all ones), so that compares of wide fields come out equal often enough to be seen
+set pattern_words 192
+set all_ones 0xFFFFFFFFFFFFFFFF
+expr {srand(7)}
+
+proc random_word {} {
+    expr {(int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}
+}
+
+proc biased_word {bias} {
+    switch $bias {
+        0 { random_word }
+        1 { expr {[random_word] & [random_word] & [random_word]} }
+        2 { expr {[random_word] & [random_word] & [random_word] & [random_word] & [random_word] & [random_word]} }
+        3 { expr {[random_word] | [random_word] | [random_word]} }
+        4 { expr {[random_word] | [random_word] | [random_word] | [random_word] | [random_word] | [random_word]} }
+    }
+}
+
+proc source_words {key} {
+    global source_values field_biases pattern_words
+    if {![info exists source_values($key)]} {
+        regsub {\[\d+\](\$_\w+)?(?= |$)} $key {} field
+        set words {}
+        for {set index 0} {$index < $pattern_words} {incr index} {
+            if {![info exists field_biases($field,$index)]} {
+                set field_biases($field,$index) [expr {int(rand() * 5)}]
+            }
+            lappend words [biased_word $field_biases($field,$index)]
+        }
+        set source_values($key) $words
+    }
+    return $source_values($key)
+}
+
+proc intern {words} {
+    global value_ids value_words
+    if {![info exists value_ids($words)]} {
+        set id [array size value_ids]
+        set value_ids($words) $id
+        set value_words($id) $words
+    }
+    return $value_ids($words)
+}
+
+proc constant_words {bit} {
+    lrepeat $::pattern_words [expr {$bit ? $::all_ones : 0}]
+}
+
+# the output function of a cell from its timing view, as an expression over one word of each input
+proc cell_function {master_name pin} {
+    global functions
+    if {![info exists functions($master_name/$pin)]} {
+        set cell [sta::find_liberty_cell $master_name]
+        if {$cell eq "NULL"} { error "no timing view of $master_name" }
+        set text [[$cell find_liberty_port $pin] function]
+        if {$text in {0 1}} {
+            set body [expr {$text ? $::all_ones : 0}]
+        } else {
+            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$word(&)} body
+            set body [string map {! ~ * & + |} $body]
+        }
+        set functions($master_name/$pin) "($body) & $::all_ones"
+    }
+    return $functions($master_name/$pin)
+}
+
+proc evaluate {function inputs} {
+    set words {}
+    for {set index 0} {$index < $::pattern_words} {incr index} {
+        foreach {pin values} $inputs { set word($pin) [lindex $values $index] }
+        lappend words [expr $function]
+    }
+    return $words
+}
+
+proc signature {side net} {
+    upvar #0 ${side}_signature known ${side}_driver driver ${side}_master master ${side}_pins pins
+    global value_words
+    if {[info exists known($net)]} { return $known($net) }
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        if {[info exists known($current)]} {
+            set stack [lreplace $stack[set stack {}] end end]
+            continue
+        }
+        if {$current in {1'b0 1'b1}} {
+            set known($current) [intern [constant_words [string index $current end]]]
+            continue
+        }
+        if {![info exists driver($current)]} {
+            set known($current) [intern [source_words "port [layout_name $current]"]]
+            continue
+        }
+        lassign $driver($current) inst pin
+        set kind [kind_of $master($inst)]
+        switch $kind {
+            flop - gate { set known($current) [intern [source_words "register [layout_name $inst] $pin"]]; continue }
+            macro { set known($current) [intern [source_words "macro [layout_name $inst] $pin"]]; continue }
+            one { set known($current) [intern [constant_words 1]]; continue }
+            zero { set known($current) [intern [constant_words 0]]; continue }
+        }
+        set inputs {}
+        set missing {}
+        set outs [master_outputs $master($inst)]
+        foreach {input input_net} $pins($inst) {
+            if {$input in $outs} continue
+            if {[info exists known($input_net)]} {
+                lappend inputs $input $value_words($known($input_net))
+            } else {
+                lappend missing $input_net
+            }
+        }
+        if {[llength $missing]} {
+            lappend stack {*}$missing
+            continue
+        }
+        set known($current) [intern [evaluate [cell_function $master($inst) $pin] $inputs]]
+        set stack [lreplace $stack[set stack {}] end end]
+    }
+    return $known($net)
+}
+
+# the value of a layout net under the same patterns, so that every net taken from the layout is checked
+proc layout_value {net} {
+    global layout_values value_words
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        set name [$current getName]
+        if {[info exists layout_values($name)]} {
+            set stack [lreplace $stack[set stack {}] end end]
+            continue
+        }
+        set driver ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            set bterms [$current getBTerms]
+            set source [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "open $name"}]
+            set layout_values($name) [intern [source_words $source]]
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        switch [kind_of $master] {
+            flop - gate { set layout_values($name) [intern [source_words "register [$inst getName] $pin"]]; continue }
+            macro { set layout_values($name) [intern [source_words "macro [$inst getName] $pin"]]; continue }
+            one { set layout_values($name) [intern [constant_words 1]]; continue }
+            zero { set layout_values($name) [intern [constant_words 0]]; continue }
+        }
+        set inputs {}
+        set missing {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+            set input_net [$iterm getNet]
+            if {[info exists layout_values([$input_net getName])]} {
+                lappend inputs [[$iterm getMTerm] getName] $value_words($layout_values([$input_net getName]))
+            } else {
+                lappend missing $input_net
+            }
+        }
+        if {[llength $missing]} {
+            lappend stack {*}$missing
+            continue
+        }
+        set layout_values($name) [intern [evaluate [cell_function $master $pin] $inputs]]
+        set stack [lreplace $stack[set stack {}] end end]
+    }
+    return $layout_values([$net getName])
+}
+
+proc pin_net {side inst pin} {
+    upvar #0 ${side}_pins pins
+    if {[dict exists $pins($inst) $pin]} { return [dict get $pins($inst) $pin] }
+    return ""
+}
+
+# the gates between a register and its clock port: inferred gates by their enable, the units' own by name
+proc clock_class {side inst} {
+    upvar #0 ${side}_driver driver ${side}_master master
+    set class {}
+    set net [pin_net $side $inst CLK]
+    while {[info exists driver($net)]} {
+        set gate [lindex $driver($net) 0]
+        if {[kind_of $master($gate)] ne "gate"} break
+        if {[string match {*clockgate$*} $gate]} {
+            lappend class [list enable [signature $side [pin_net $side $gate ENA]] $gate]
+        } else {
+            lappend class [list unit $gate]
+        }
+        set net [pin_net $side $gate CLK]
+    }
+    lappend class [list port $net]
+    return $class
+}
+
+proc class_key {class} {
+    lmap step $class { lrange $step 0 1 }
+}
+
+proc module_of {name} {
+    if {[regexp {^(.*)\.[^.]*$} $name -> module]} { return $module }
+    return ""
+}
+
+# layout names escape the brackets that synthesis writes inside escaped names
+proc layout_name {name} {
+    if {[string index $name 0] ne "\\"} { return $name }
+    string map {[ \\[ ] \\]} [string range $name 1 end]
+}
+
+read_netlist old $base_dir/synth/$top.v
+read_netlist new $netlist
+puts "netlists read: [array size old_master] cells before, [array size new_master] after"
+
+# endpoints whose signals differ
+set changed_registers {}
+set new_registers {}
+set reclocked_registers {}
+foreach inst [lsort [array names new_master]] {
+    switch [kind_of $new_master($inst)] {
+        flop {
+            if {![info exists old_master($inst)] || [kind_of $old_master($inst)] ne "flop"} {
+                lappend new_registers $inst
+            } elseif {[class_key [clock_class new $inst]] ne [class_key [clock_class old $inst]]} {
+                lappend reclocked_registers $inst
+            } elseif {[signature new [pin_net new $inst D]] != [signature old [pin_net old $inst D]]} {
+                lappend changed_registers $inst
+            }
+        }
+        gate {
+            if {[string match {*clockgate$*} $inst]} continue
+            if {![info exists old_master($inst)]} { error "new unit clock gate $inst" }
+            if {[signature new [pin_net new $inst ENA]] != [signature old [pin_net old $inst ENA]]} {
+                lappend changed_registers $inst
+            }
+        }
+    }
+}
+set changed_macro_pins {}
+foreach inst [array names new_master] {
+    if {[kind_of $new_master($inst)] ne "macro"} continue
+    set outs [master_outputs $new_master($inst)]
+    foreach {pin net} $new_pins($inst) {
+        if {$pin in $outs || [regsub {\[\d+\]$} $pin {}] in $outs} continue
+        if {[signature new $net] != [signature old [pin_net old $inst $pin]]} {
+            lappend changed_macro_pins [list $inst $pin]
+        }
+    }
+}
+set changed_outputs {}
+foreach port $new_outputs {
+    if {[signature new $port] != [signature old $port]} { lappend changed_outputs $port }
+}
+# every bit of a register field that the patterns show changed is taken as changed, since a difference that
+# only rare patterns reach is often missed in some bits
+proc field_of {name} {
+    regsub -all {\[\d+\]} [regsub {\$_\w+$} $name {}] {} field
+    return $field
+}
+set changed_fields {}
+foreach name $changed_registers { dict set changed_fields [field_of $name] 1 }
+foreach name [array names new_master] {
+    if {[kind_of $new_master($name)] ne "flop" || $name in $changed_registers || $name in $new_registers} continue
+    if {$name in $reclocked_registers || ![dict exists $changed_fields [field_of $name]]} continue
+    lappend changed_registers $name
+}
+
+set removed_registers {}
+foreach inst [array names old_master] {
+    if {[kind_of $old_master($inst)] eq "flop" && ![info exists new_master($inst)]} { lappend removed_registers $inst }
+}
+if {[llength $removed_registers]} {
+    error "registers left out of the new netlist: [join [lrange $removed_registers 0 9] {, }]"
+}
+puts "registers changed [llength $changed_registers], new [llength $new_registers],\
+    on other clock gates [llength $reclocked_registers]; macro pins [llength $changed_macro_pins],\
+    outputs [llength $changed_outputs]"
+
+# old nets by signature, and old gates by function and inputs, for reuse
+foreach net [array names old_driver] {
+    lappend old_nets([signature old $net]) $net
+}
+foreach inst [array names old_master] {
+    if {[kind_of $old_master($inst)] ni {logic buffer}} continue
+    set outs [master_outputs $old_master($inst)]
+    set inputs {}
+    foreach {pin net} $old_pins($inst) {
+        if {$pin ni $outs} { lappend inputs $pin [layout_name $net] }
+    }
+    foreach {pin net} $old_pins($inst) {
+        if {$pin in $outs} { set old_gates([list [family $old_master($inst)] $pin $inputs]) $net }
+    }
+}
+
+# edits
+# every connection change goes through these, so that the nets to reroute and the cells to sweep are known
+set added {}
+set touched {}
+set sweep {}
+set new_count 0
+
+proc connect_pin {iterm net} {
+    global touched sweep
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        foreach other [$old getITerms] {
+            if {[$other isOutputSignal]} { lappend sweep [[$other getInst] getName] }
+        }
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+proc new_net {} {
+    global block new_count
+    odb::dbNet_create $block eco_net_[incr new_count]
+}
+
+proc new_cell {master_name {name ""}} {
+    global block db added new_count
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "no master $master_name" }
+    if {$name eq ""} { set name eco_cell_[incr new_count] }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} { error "cannot make $name" }
+    dict set added $name $master_name
+    return $inst
+}
+
+proc disconnect_pin {iterm} {
+    global touched
+    if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+    }
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net]
+        connect_pin $iterm $net
+    }
+    return $net
+}
+
+# spare cells, by family and by the unit that they were placed for
+set spares {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_\d+$} [$inst getName] -> label] || [string match TIE* [[$inst getMaster] getName]]} continue
+    dict lappend spares [family [[$inst getMaster] getName]] [list $label $inst]
+}
+set spares_used {}
+set spare_names {}
+set patch_spares {}
+
+# a spare serves only the unit that it was placed beside
+proc take_spare {function module} {
+    global spares spares_used
+    if {![dict exists $spares $function]} { return "" }
+    set best ""
+    foreach item [dict get $spares $function] {
+        if {[string match [lindex $item 0]* $module]} { set best $item; break }
+    }
+    if {$best eq ""} { return "" }
+    dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
+    set inst [lindex $best 1]
+    dict set spares_used [$inst getName] [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    global patch_spares
+    dict set patch_spares [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {CLK SI SE} && ![$iterm isOutputSignal] \
+            && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            disconnect_pin $iterm
+        }
+    }
+    return $inst
+}
+
+# the layout net that carries a signal of the new netlist, copying its driver where none does
+proc layout_net {net} {
+    global layout_nets old_nets old_gates old_driver old_master new_driver new_master new_pins block copied
+    if {[info exists layout_nets($net)]} { return $layout_nets($net) }
+    # registers, ports and macro outputs are taken by name; logic only where the base has the same gate on the
+    # same nets, since values that patterns find equal can still differ in states that they never reach
+    set signature [signature new $net]
+    if {![info exists new_driver($net)] || [kind_of $new_master([lindex $new_driver($net) 0])] in {flop gate macro}} {
+        if {[info exists old_nets($signature)]} {
+            foreach old $old_nets($signature) {
+                set found [existing_net $old]
+                if {$found ne "" && [layout_value $found] == $signature} {
+                    set layout_nets($net) $found
+                    return $found
+                }
+            }
+        }
+    }
+    if {$net in {1'b0 1'b1}} {
+        set tie [new_cell [expr {$net eq "1'b0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]]
+        set layout_nets($net) [output_net $tie [expr {$net eq "1'b0" ? "L" : "H"}]]
+        return $layout_nets($net)
+    }
+    if {![info exists new_driver($net)]} {
+        set found [existing_net $net]
+        if {$found eq "" || [layout_value $found] != [signature new $net]} { error "input $net is not in the layout" }
+        set layout_nets($net) $found
+        return $found
+    }
+    lassign $new_driver($net) inst pin
+    switch [kind_of $new_master($inst)] {
+        flop {
+            set layout_nets($net) [output_net [new_register $inst] $pin]
+            return $layout_nets($net)
+        }
+        logic - buffer - one - zero {}
+        default { error "cannot copy $inst ($new_master($inst))" }
+    }
+    # a gate of the base with the same function on the same nets serves as it is
+    set function [family $new_master($inst)]
+    set outs [master_outputs $new_master($inst)]
+    set inputs {}
+    foreach {input input_net} $new_pins($inst) {
+        if {$input ni $outs} { lappend inputs $input [layout_net $input_net] }
+    }
+    set key [list $function $pin [concat {*}[lmap {input layout} $inputs { list $input [$layout getName] }]]]
+    if {[info exists old_gates($key)]} {
+        set found [existing_net $old_gates($key)]
+        if {$found ne "" && [same_gate $found $function $pin $inputs] && [layout_value $found] == [signature new $net]} {
+            set layout_nets($net) $found
+            return $found
+        }
+    }
+    if {![info exists copied($inst)]} {
+        set cell [take_spare $function $::current_module]
+        if {$cell eq ""} { set cell [new_cell $new_master($inst)] }
+        set copied($inst) $cell
+        foreach {input layout} $inputs {
+            connect_pin [$cell findITerm $input] $layout
+        }
+    }
+    set layout_nets($net) [output_net $copied($inst) $pin]
+    return $layout_nets($net)
+}
+
+# whether a layout net is driven by a gate of this function whose inputs are these nets
+proc same_gate {net function pin inputs} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set gate [$iterm getInst]
+        if {[family [[$gate getMaster] getName]] ne $function || [[$iterm getMTerm] getName] ne $pin} { return 0 }
+        foreach {input layout} $inputs {
+            set input_pin [$gate findITerm $input]
+            if {$input_pin eq "NULL" || [$input_pin getNet] ne $layout} { return 0 }
+        }
+        return 1
+    }
+    return 0
+}
+
+# an old net's place in the layout: registers, macros and ports by name, gates by name and function
+proc existing_net {old} {
+    global old_driver old_master block
+    if {![info exists old_driver($old)]} {
+        set bterm [$block findBTerm $old]
+        if {$bterm eq "NULL"} { return "" }
+        set net [$bterm getNet]
+        # an input port's own buffer carries the same signal
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
+        return $net
+    }
+    lassign $old_driver($old) inst pin
+    set layout [$block findInst [layout_name $inst]]
+    if {$layout eq "NULL"} { return "" }
+    set kind [kind_of $old_master($inst)]
+    if {$kind in {logic buffer one zero} && [family [[$layout getMaster] getName]] ne [family $old_master($inst)]} {
+        return ""
+    }
+    set iterm [$layout findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    return [$iterm getNet]
+}
+
+# new registers take a spare flop of their unit where one is left
+proc new_register {name} {
+    global new_master registers_made scan_flop_map
+    if {[info exists registers_made($name)]} { return $registers_made($name) }
+    set inst [take_spare SDFH [layout_name $name]]
+    if {$inst ne ""} {
+        global base_places spare_names
+        set spare [$inst getName]
+        if {![$inst rename [layout_name $name]]} { error "cannot rename $spare to $name" }
+        dict set base_places [layout_name $name] [dict get $base_places $spare]
+        dict unset base_places $spare
+        dict set spare_names [layout_name $name] $spare
+    } else {
+        regexp {^([^_]+)(_.*)$} $new_master($name) -> cell suffix
+        set inst [new_cell [dict get $scan_flop_map $cell]$suffix [layout_name $name]]
+    }
+    set registers_made($name) $inst
+    return $inst
+}
+
+# an inverted copy of a net, one for each net
+set inverted {}
+proc inverse {net} {
+    global inverted
+    if {![dict exists $inverted [$net getName]]} {
+        set inverter [new_cell INVx1_ASAP7_75t_R]
+        connect_pin [$inverter findITerm A] $net
+        dict set inverted [$net getName] [output_net $inverter Y]
+    }
+    dict get $inverted [$net getName]
+}
+
+# clock leaves in the layout
+# a register's leaf is traced through the tree's buffers to the first clock gate or to the port
+proc layout_clock {inst} {
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [list $leaf port [$bterm getName]] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [list $leaf gate [$driver getName]] }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $leaf other ""]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lassign [layout_clock $inst] leaf kind source
+    if {$kind eq "gate" && [string match {*clockgate$*} $source]} continue
+    dict lappend leaves "$kind $source" [list {*}[center $inst] $leaf [module_of [$inst getName]] $inst]
+}
+
+# the leaf of the register nearest to a place, in the same module where one is on that gate
+proc nearest_leaf {target module x y} {
+    global leaves
+    if {![dict exists $leaves $target]} { error "no register is clocked straight from $target" }
+    set best ""
+    set best_distance 1e18
+    foreach same {1 0} {
+        foreach item [dict get $leaves $target] {
+            lassign $item leaf_x leaf_y leaf leaf_module inst
+            if {$same && $leaf_module ne $module} continue
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $leaf $inst]
+            }
+        }
+        if {$best ne ""} break
+    }
+    return $best
+}
+
+# registers with the new fan-in
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+foreach inst $changed_registers {
+    set layout [$block findInst [layout_name $inst]]
+    set pin [expr {[kind_of $new_master($inst)] eq "gate" ? "ENA" : "D"}]
+    set current_module [layout_name $inst]
+    connect_pin [$layout findITerm $pin] [layout_net [pin_net new $inst $pin]]
+}
+
+foreach {inst pin} [concat {*}$changed_macro_pins] {
+    set current_module [layout_name $inst]
+    connect_pin [[$block findInst [layout_name $inst]] findITerm $pin] [layout_net [pin_net new $inst $pin]]
+}
+
+foreach port $changed_outputs {
+    set net [[$block findBTerm $port] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { error "$port has no port buffer" }
+    set current_module [$driver getName]
+    connect_pin [$driver findITerm A] [layout_net $port]
+}
+
+# new registers, and registers that synthesis put behind another gate
+# each goes on a leaf of its unit's own gate, and the enable of any gate that synthesis inferred for it
+# moves into its data path: D = enable ? data : Q
+
+set moved_clocks {}
+set clock_neighbours {}
+foreach inst [concat $new_registers $reclocked_registers] {
+    set current_module [layout_name $inst]
+    if {$inst in $new_registers} {
+        set layout [new_register $inst]
+    } else {
+        set layout [$block findInst [layout_name $inst]]
+    }
+    set data [layout_net [pin_net new $inst D]]
+    set target ""
+    set enables {}
+    foreach step [clock_class new $inst] {
+        switch [lindex $step 0] {
+            enable { lappend enables [layout_net [pin_net new [lindex $step 2] ENA]] }
+            unit { if {$target eq ""} { set target "gate [layout_name [lindex $step 1]]" } }
+            port { if {$target eq ""} { set target "port [lindex $step 1]" } }
+        }
+    }
+    if {[llength $enables]} {
+        set enable [lindex $enables 0]
+        foreach other [lrange $enables 1 end] {
+            set both [new_cell AND2x2_ASAP7_75t_R]
+            connect_pin [$both findITerm A] $enable
+            connect_pin [$both findITerm B] $other
+            set enable [output_net $both Y]
+        }
+        set select [new_cell AO22x1_ASAP7_75t_R]
+        connect_pin [$select findITerm A1] $enable
+        connect_pin [$select findITerm A2] $data
+        connect_pin [$select findITerm B1] [inverse $enable]
+        connect_pin [$select findITerm B2] [inverse [output_net $layout QN]]
+        set data [output_net $select Y]
+    }
+    connect_pin [$layout findITerm D] $data
+
+    # place of the register: its spare's, or the middle of what it connects to
+    if {[$layout getPlacementStatus] in {NONE UNPLACED}} {
+        set points {}
+        foreach net [list $data [output_net $layout QN]] {
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {$other ne $layout && [$other getPlacementStatus] ni {NONE UNPLACED}} { lappend points [center $other] }
+            }
+        }
+        # a register whose neighbours are all new starts among its module's registers
+        if {![llength $points]} {
+            foreach items [dict values $leaves] {
+                foreach item $items {
+                    if {[lindex $item 3] eq [module_of [$layout getName]]} { lappend points [lrange $item 0 1] }
+                }
+            }
+        }
+        if {![llength $points]} { error "nothing placed near $inst" }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        $layout setLocation $x $y
+    } else {
+        lassign [center $layout] x y
+    }
+    lassign [nearest_leaf $target [module_of [$layout getName]] $x $y] leaf neighbour
+    if {[[$layout findITerm CLK] getNet] ne $leaf} {
+        connect_pin [$layout findITerm CLK] $leaf
+        dict set moved_clocks [$layout getName] [$leaf getName]
+    }
+    dict set clock_neighbours [$layout getName] $neighbour
+}
+
+# scan chains
+# a new flop follows the register whose leaf it shares, so its shift path stays on one leaf
+proc is_repeater {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+proc scan_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_repeater [$iterm getInst]]} continue
+        if {[scan_load [[[$iterm getInst] findITerm Y] getNet]] ne ""} { return $iterm }
+    }
+    return ""
+}
+
+set spliced {}
+dict for {name neighbour} $clock_neighbours {
+    set flop [$block findInst $name]
+    if {[[$flop findITerm SI] getNet] ne "NULL"} continue
+    set next [scan_load [[$neighbour findITerm QN] getNet]]
+    if {$next eq ""} { error "[$neighbour getName] is last in its chain" }
+    set link [output_net $flop QN]
+    connect_pin [$flop findITerm SE] [[$neighbour findITerm SE] getNet]
+    connect_pin [$flop findITerm SI] [[$neighbour findITerm QN] getNet]
+    connect_pin $next $link
+    dict set spliced $name [$neighbour getName]
+}
+
+# dead logic
+# gates whose outputs no longer reach anything go, back through their fan-in
+set removed_logic {}
+while {[llength $sweep]} {
+    set name [lindex $sweep end]
+    set sweep [lreplace $sweep[set sweep {}] end end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match spare_* $name]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+    set live 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lappend outputs $net
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set live 1 }
+    }
+    if {$live} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        dict set touched [$net getName] 1
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { lappend sweep [[$other getInst] getName] }
+        }
+    }
+    dict set removed_logic $name [$master getName]
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+
+# placement of the new cells
+# each takes the nearest stretch of a row that holds only fill, so that no cell of the base moves; the fill
+# that it covers goes
+set rows {}
+foreach row [$block getRows] {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * [$site getWidth]}] [$site getWidth] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_ys [lsort -integer [dict keys $rows]]
+
+set occupied {}
+proc occupy {name box kind} {
+    global occupied row_ys row_height
+    set origin [lindex $row_ys 0]
+    set first [expr {$origin + max(0, ([lindex $box 1] - $origin) / $row_height) * $row_height}]
+    for {set y $first} {$y < [lindex $box 3]} {incr y $row_height} {
+        if {$y + $row_height <= [lindex $box 1]} continue
+        dict lappend occupied $y [list [lindex $box 0] [lindex $box 2] $name $kind]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        set bounds [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+    occupy [$inst getName] $bounds [expr {[string match FILLER_* [$inst getName]] ? "fill" : "cell"}]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    occupy blockage [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] cell
+}
+
+set fill_removed 0
+# a site of room is kept on each side of a new cell, since the patch's cells gather in a few rows and their pins
+# crowd the router there
+proc place_cell {inst x y} {
+    global rows row_ys row_height occupied block fill_removed
+    set cell_width [[$inst getMaster] getWidth]
+    set pad [[[lindex [$block getRows] 0] getSite] getWidth]
+    set width [expr {$cell_width + 2 * $pad}]
+    set best ""
+    set best_cost 1e18
+    foreach row_y [lsort -command [list apply {{y a b} { expr {abs($a - $y) < abs($b - $y) ? -1 : 1} }} $y] $row_ys] {
+        if {abs($row_y - $y) >= $best_cost} break
+        set cells [lsort -integer -index 0 [lmap item [dict get $occupied $row_y] {
+            if {[lindex $item 3] ne "cell"} continue
+            set item
+        }]]
+        foreach segment [dict get $rows $row_y] {
+            lassign $segment left right site_width orient
+            set start $left
+            foreach item [concat $cells [list [list $right $right end cell]]] {
+                set gap_end [expr {min([lindex $item 0], $right)}]
+                set first [expr {$left + int(ceil(double($start - $left) / $site_width)) * $site_width}]
+                set last [expr {$left + int(floor(double($gap_end - $width - $left) / $site_width)) * $site_width}]
+                if {$last >= $first} {
+                    set want [expr {$left + round(double($x - $width / 2 - $left) / $site_width) * $site_width}]
+                    set place [expr {min(max($want, $first), $last)}]
+                    set cost [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $place $row_y $orient]
+                    }
+                }
+                set start [expr {max($start, [lindex $item 1])}]
+                if {$start >= $right} break
+            }
+        }
+    }
+    if {$best eq ""} { error "no room for [$inst getName]" }
+    lassign $best place row_y orient
+    set kept {}
+    foreach item [dict get $occupied $row_y] {
+        lassign $item from to name kind
+        if {$kind eq "fill" && $from < $place + $width && $to > $place} {
+            odb::dbInst_destroy [$block findInst $name]
+            incr fill_removed
+            continue
+        }
+        lappend kept $item
+    }
+    lappend kept [list $place [expr {$place + $width}] [$inst getName] cell]
+    dict set occupied $row_y $kept
+    $inst setOrient $orient
+    $inst setLocation [expr {$place + $pad}] $row_y
+    $inst setPlacementStatus PLACED
+}
+
+proc unoccupy {name} {
+    global occupied
+    dict for {row_y items} $occupied {
+        if {[lsearch -exact -index 2 $items $name] < 0} continue
+        dict set occupied $row_y [lsearch -all -inline -not -exact -index 2 $items $name]
+    }
+}
+
+# middle of the placed cells that a new cell connects to
+proc neighbour_center {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [center $cell] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc place_added {} {
+    global added block patch_spares spare_names
+    set waiting [lmap name [concat [dict keys $added] [dict keys $patch_spares] [dict keys $spare_names]] { $block findInst $name }]
+    set waiting [lsearch -all -inline -not -exact $waiting NULL]
+    foreach inst $waiting { unoccupy [$inst getName] }
+    # cells whose neighbours are all new wait for them
+    for {set round 0} {[llength $waiting] && $round < 20} {incr round} {
+        set later {}
+        foreach inst $waiting {
+            if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+                set point [center $inst]
+            } else {
+                set point [neighbour_center $inst]
+            }
+            if {$point eq ""} {
+                lappend later $inst
+                continue
+            }
+            place_cell $inst {*}$point
+        }
+        set waiting $later
+    }
+    if {[llength $waiting]} { error "[llength $waiting] new cells connect to nothing placed" }
+}
+
+foreach name [dict keys $added] {
+    [$block findInst $name] setPlacementStatus NONE
+}
+place_added
+
+# timing repair on the changed paths
+# every cell and net of the base is held, so repair can only size, buffer and add on the patch's own
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set new 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $added [[$iterm getInst] getName]]} { set new 1; break }
+    }
+    if {$new} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+# used spares are sized and placed with the patch's own cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_places $name]} continue
+    if {[dict exists $patch_spares $name] || [dict exists $spare_names $name]} {
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+}
+
+estimate_parasitics -placement
+set names [snapshot]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+set setup_cells [added_since $names]
+set names [snapshot]
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+set hold_cells [added_since $names]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name]} {
+        $inst setDoNotTouch [lindex [dict get $base_places $name] 4]
+    } elseif {![dict exists $added $name]} {
+        dict set added $name [[$inst getMaster] getName]
+    }
+}
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+    if {[dict exists $added [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+}
+place_added
+lappend lines "repair" "setup cells: [total $setup_cells] ($setup_cells)" "hold cells: [total $hold_cells] ($hold_cells)"
+
+# base cells stay where they are while the new ones are legalized
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name]} { $inst setPlacementStatus [lindex [dict get $base_places $name] 3] }
+}
+check_placement -verbose
+
+# the patched netlist before routing, for a quick proof
+write_db $build_dir/patched.odb
+
+# routes of the changed nets
+set rerouted 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+global_route -end_incremental
+
+filler_placement -prefix ECO_FILLER_ $filler_masters
+global_connect
+check_placement -verbose
+
+# a call that stops short of a clean route is followed by one more, which goes on from its wires.
+# Each call stops after ten minutes, so that a patch that crowds one place still ends with a count.
+set route_seconds 600
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -droute_time_limit $route_seconds
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -droute_time_limit $route_seconds
+    set violations [detailed_route_num_drvs]
+}
+set faults [check_wiring]
+global_connect
+
+save_stage routed
+
+# chains as they now stand, for the scan shift check
+set chain_lines {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set flops {}
+    set load [scan_load [[$block findBTerm scan_in\[$chain\]] getNet]]
+    while {$load ne ""} {
+        if {[[$load getMTerm] getName] ne "SI"} {
+            set load [scan_load [[[$load getInst] findITerm Y] getNet]]
+            continue
+        }
+        lappend flops [$load getInst]
+        set load [scan_load [[[$load getInst] findITerm QN] getNet]]
+    }
+    set clock [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
+    lappend chain_lines [format "chain %2d %-10s %5d flops  from %s  to %s" $chain $clock [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+set report [open $build_dir/scan_chains.rpt w]
+puts $report [join $chain_lines \n]
+close $report
+
+# what changed
+set moved {}
+set removed {}
+dict for {name place} $base_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        if {![string match FILLER_* $name]} { lappend removed $name }
+        continue
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 0 2]} { lappend moved $name }
+}
+set added_cells {}
+set added_fill 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name]} continue
+    if {[string match ECO_FILLER_* $name]} { incr added_fill; continue }
+    dict incr added_cells [[$inst getMaster] getName]
+}
+set base_logic 0
+dict for {name place} $base_places {
+    if {![string match FILLER_* $name]} { incr base_logic }
+}
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_mode_constraints
+
+set endpoints {}
+foreach inst [concat $changed_registers $new_registers $reclocked_registers] {
+    set pin [expr {[kind_of $new_master($inst)] eq "gate" ? "ENA" : "D"}]
+    lappend endpoints "[layout_name $inst]/$pin"
+}
+foreach {inst pin} [concat {*}$changed_macro_pins] { lappend endpoints "[layout_name $inst]/$pin" }
+set worst_setup 1e9
+set worst_hold 1e9
+foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
+    set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
+}
+
+lappend lines \
+    "registers changed [llength $changed_registers], new [llength $new_registers], moved to their unit's gate [llength $reclocked_registers]" \
+    "macro pins changed [llength $changed_macro_pins], outputs changed [llength $changed_outputs]" \
+    "cells added [total $added_cells] ($added_cells)" \
+    "cells removed [llength $removed] ([join $removed { }])" \
+    "cells moved [llength $moved] ([join $moved { }])" \
+    "added and moved [expr {[total $added_cells] + [llength $moved]}] of [expr {$base_logic / 100}] allowed (1% of $base_logic)" \
+    "spares used [dict size $spares_used] ([dict keys $spares_used])" \
+    "registers on new leaves [dict size $moved_clocks] ($moved_clocks)" \
+    "flops spliced into chains [dict size $spliced] ($spliced)" \
+    "fill removed $fill_removed, added $added_fill" \
+    "nets rerouted $rerouted" \
+    "router violations $violations" "wiring faults $faults" \
+    [format "changed endpoints %d, worst setup slack %.1f ps, worst hold slack %.1f ps" [llength $endpoints] \
+        $worst_setup $worst_hold] \
+    "detailed route, extracted" {*}[timing_lines]
+write_lines $build_dir/eco.rpt $lines
