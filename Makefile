@@ -152,7 +152,7 @@ cts: $(BUILD)/cts_repaired.odb
 route: $(BUILD)/routed.odb
 final: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
-views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib $(FINAL)/$(TOP).lef
+views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_typical.lib $(FINAL)/$(TOP)_fast.lib $(FINAL)/$(TOP).lef
 
 $(BUILD)/cts.odb: $(call output_stamp,placed.odb) $(call source_stamps,flow/cts.tcl $(LATE_COMMON) $(FUNC_SDC))
 	$(call layout_stage,cts)
@@ -464,3 +464,35 @@ scan-shift-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).v $(CHECKS)/cells.f
 endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
+
+# views of each ECO revision, as of the base
+define eco_view_rules
+$(BUILD_ROOT)/$(1)/final/$(TOP)_%.lib: private BUILD = $(BUILD_ROOT)/$(1)
+$(BUILD_ROOT)/$(1)/final/$(TOP)_%.lib: $(BUILD_ROOT)/$(1)/stamps/final/$(TOP).def.sha $(call source_stamps,flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	VIEW_CORNER=$$* $$(call layout_stage,views,views_$$*)
+
+$(BUILD_ROOT)/$(1)/final/$(TOP).lef: $(BUILD_ROOT)/$(1)/final/$(TOP)_slow.lib ;
+endef
+
+$(foreach eco,$(ECOS),$(eval $(call eco_view_rules,$(eco))))
+
+# hand-off views, one folder a revision under build/handoff
+# the kit has one set of extraction rules, so the parasitics are the same file at each corner
+HANDOFF := $(BUILD_ROOT)/handoff
+VIEW_CORNERS := slow typical fast
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(2)/final/$(TOP).gds $(2)/final/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(2)/final/$(TOP)_$(corner).lib)
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final/$(TOP).gds $(2)/final/$(TOP).lef $(2)/final/$(TOP).v $(2)/final/$(TOP)_func.sdc $(2)/final/$(TOP)_shift.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(2)/final/$(TOP)_$(corner).lib) $(HANDOFF)/$(1)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(2)/final/$(TOP)_$(if $(filter typical,$(corner)),slow,$(corner)).spef $(HANDOFF)/$(1)/$(TOP)_$(corner).spef;)
+	ls -l $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_rules,base,$(BUILD)))
+$(foreach eco,$(ECOS),$(eval $(call handoff_rules,$(eco),$(BUILD_ROOT)/$(eco))))
+
+.PHONY: handoff
+handoff: handoff-base $(addprefix handoff-,$(ECOS))

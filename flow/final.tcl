@@ -35,6 +35,12 @@ foreach scene [timing_scenes] {
 }
 read_mode_constraints
 
+# both modes' constraints as timed on this layout, with the port budgets at its own mean clock arrival
+write_sdc $final_dir/${top}_func.sdc
+set_mode shift
+write_sdc $final_dir/${top}_shift.sdc
+set_mode func
+
 set instances [llength [$block getInsts]]
 set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" \
     {*}[timing_lines] {*}[integration_lines]]

@@ -139,6 +139,19 @@ foreach vt {LVT RVT SLVT} {
 foreach master $macro_masters {
     lappend fast_libs $lib_dir/$master.lib
 }
+# typical cells, for the hand-off timing model alone
+set typical_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend typical_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+foreach master $macro_masters {
+    lappend typical_libs $lib_dir/$master.lib
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # clock tree

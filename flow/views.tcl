@@ -8,7 +8,8 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $final_dir/${top}_$corner.spef
+# the kit has one set of extraction rules, so the typical model takes the slow corner's parasitics
+read_spef $final_dir/${top}_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 
 # the constraints without their input driver, which the model would otherwise count into every arc
 set ::clock_tree_built 1
