@@ -985,8 +985,35 @@ proc neighbour_center {inst} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# a spare of the base stays on its own site while no other cell covers it, so that only a spare that repair made
+# wider moves
+proc keep_place {inst} {
+    global occupied row_ys block fill_removed
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    if {$row_y ni $row_ys} { return 0 }
+    set items [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+    foreach item $items {
+        lassign $item from to name kind
+        if {$kind eq "cell" && $from < [$box xMax] && $to > [$box xMin]} { return 0 }
+    }
+    set kept {}
+    foreach item $items {
+        lassign $item from to name kind
+        if {$kind eq "fill" && $from < [$box xMax] && $to > [$box xMin]} {
+            odb::dbInst_destroy [$block findInst $name]
+            incr fill_removed
+            continue
+        }
+        lappend kept $item
+    }
+    lappend kept [list [$box xMin] [$box xMax] [$inst getName] cell]
+    dict set occupied $row_y $kept
+    return 1
+}
+
 proc place_added {} {
-    global added block patch_spares spare_names
+    global added block patch_spares spare_names base_places
     set waiting [lmap name [concat [dict keys $added] [dict keys $patch_spares] [dict keys $spare_names]] { $block findInst $name }]
     set waiting [lsearch -all -inline -not -exact $waiting NULL]
     foreach inst $waiting { unoccupy [$inst getName] }
@@ -994,6 +1021,8 @@ proc place_added {} {
     for {set round 0} {[llength $waiting] && $round < 20} {incr round} {
         set later {}
         foreach inst $waiting {
+            if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED} \
+                && [keep_place $inst]} continue
             if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
                 set point [center $inst]
             } else {
