@@ -8,7 +8,7 @@ The ports, their timing and the register map are specified in the interface docu
 Views
 =====
 
-Every view is built from the repository by ``make gds views`` into ``build/kahala_sched/final/``.
+Every view is built from the repository, and ``make handoff`` gathers them for each revision into ``build/handoff/base/``, ``build/handoff/eco1/`` and ``build/handoff/eco2/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +26,14 @@ Every view is built from the repository by ``make gds views`` into ``build/kahal
      - ``kahala_sched.v``
      - the routed netlist without taps and fillers
    * - parasitics
-     - ``kahala_sched_slow.spef``, ``kahala_sched_fast.spef``
-     - extracted from the final layout; the kit has one set of rules, so the two files hold the same values
+     - ``kahala_sched_slow.spef``, ``kahala_sched_typical.spef``, ``kahala_sched_fast.spef``
+     - extracted from the final layout; the kit has one set of rules, so the three files hold the same values
    * - timing models
-     - ``kahala_sched_slow.lib``, ``kahala_sched_fast.lib``
+     - ``kahala_sched_slow.lib``, ``kahala_sched_typical.lib``, ``kahala_sched_fast.lib``
      - one cell each, written in a session of its own corner from the functional constraints with the input driver left out
    * - constraints
-     - ``kahala_sched.sdc`` and ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the constraints as the final stage read them, and the two modes as written
+     - ``kahala_sched_func.sdc``, ``kahala_sched_shift.sdc``
+     - each mode's constraints as timed on the final layout, with the port budgets referred to the register at the mean clock arrival
 
 The timing models leave out every path exception with a ``-to`` or ``-through`` point, which here are the delay limits and hold exceptions between the two clocks; these paths lie inside the block and do not reach its ports.
 The three macro views are typical only, so every path through a macro is an estimate at the slow and fast corners.
@@ -56,3 +56,29 @@ The block's own trees start at the west pins, so the next level balances to the 
 Both resets are asserted and released asynchronously at the pins and synchronized inside the block; their minimum lengths are given in the specification's reset section.
 In shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the sixteen chains invert at every stage.
 ``build/kahala_sched/scan_chains.rpt`` gives the length of each chain.
+
+Revisions
+=========
+
+The three revisions share the outline, pins, macros, power grid and clock tree of the base layout.
+The functional ECOs change logic inside the sequencer and the register block only, and the ID register's version field tells them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID version
+     - change seen at the ports
+     - state
+   * - ``base``
+     - 1
+     - none
+     - signed off as the README states
+   * - ``eco1``
+     - 2
+     - each chunk debits the chunk cost plus one header credit, and the rail engine returns both
+     - not signed off; listed in ``signoff/pending``
+   * - ``eco2``
+     - 3
+     - the MOVED register at 0x030, eight sticky flags cleared by writing 1
+     - not signed off; listed in ``signoff/pending``
