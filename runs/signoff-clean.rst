@@ -45,7 +45,8 @@ Not applicable, as the command reports: antenna (the kit has no antenna rules), 
 The lock check had nothing to compare, because the clone's view of the locked files was a link that pointed at itself; ``signoff lock`` in the same clone at the same commit, with the link mended, passes (``LOCK PASS``).
 The timing audits (exceptions, clocks, constrained, sdc) took most of the time again, 7,840 s, on a machine that also ran the test command and an ECO layout for part of it.
 
-The own checks in the same run: the bound checker of the phase latency on every bench run at two seeds and its bad case, scan shift through 16 of 16 chains and its bad case, four-state reset and its bad case, the idle power ratio and its bad case, the Vt mix and its bad case, the hold-cell count, the crossbar detour and the routed pictures. Those that had finished when this record was written passed: the latency bound and its bad case, scan shift and its bad case, and four-state reset and its bad case.
+The own checks in the same run: the bound checker of the phase latency on every bench run at two seeds and its bad case, scan shift through 16 of 16 chains and its bad case, four-state reset and its bad case, the idle power ratio and its bad case, the Vt mix and its bad case, the hold-cell count, the crossbar detour and the routed pictures. Every one passed; the script's tally was ``19 passed, 1 failed``, the failure being the sign-off step, which passes only on SIGNOFF PASS.
+The own figures equal those of run ``tree-trial-2``: idle power 4.5% of full load (2.214 mW against 49.2 mW), SLVT 10.3% of standard cells, 6,861 hold cells, and the crossbar's nets at 1.038 times their pin boxes.
 
 .. list-table::
    :header-rows: 1
