@@ -625,6 +625,83 @@ foreach buffer $macro_buffers {
 detailed_placement
 estimate_parasitics -placement
 
+# never-gated leaves to the units' arrival
+# the registers that are never gated (the credit, completion and link registers beside the ports) hang on the
+# root's own tree as the builder balanced it, and port budgets count from the mean of all registers, so a chain
+# at the top of that tree brings them to the units' arrival
+set free_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match unit_clock_trunk_* [[$iterm getInst] getName]]} continue
+    lappend free_loads $iterm
+}
+set free_registers {}
+foreach iterm $free_loads {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        lassign [clock_subtree [[$inst findITerm Y] getNet]] nets registers
+        lappend free_registers {*}$registers
+    } elseif {[[$inst getMaster] isSequential]} {
+        lappend free_registers $iterm
+    }
+}
+set free_master [[ord::get_db] findMaster $unit_chain_driver]
+lassign [$root getLocation] root_x root_y_dbu
+set free_links {}
+set free_arrival [mean_arrival $free_registers slow]
+set free_best [list [expr {abs($free_arrival - $unit_target)}] 0]
+while {$free_arrival < $unit_target && [llength $free_links] < $unit_chain_limit} {
+    set index [llength $free_links]
+    set link [odb::dbInst_create $block $free_master free_clock_chain_$index]
+    set link_net [odb::dbNet_create $block free_clock_chain_net_$index]
+    $link_net setSigType CLOCK
+    if {$index == 0} {
+        foreach iterm $free_loads {
+            $iterm disconnect
+            $iterm connect $link_net
+        }
+    } else {
+        set lower [lindex $free_links end]
+        [$lower findITerm A] disconnect
+        [$lower findITerm A] connect $link_net
+    }
+    [$link findITerm A] connect $root_net
+    [$link findITerm Y] connect $link_net
+    $link setLocation [expr {$root_x + ($index + 1) * round($unit_gate_spacing * $dbu)}] $root_y_dbu
+    $link setPlacementStatus PLACED
+    lappend free_links $link
+    detailed_placement
+    estimate_parasitics -placement
+    set free_arrival [mean_arrival $free_registers slow]
+    if {abs($free_arrival - $unit_target) < [lindex $free_best 0]} {
+        set free_best [list [expr {abs($free_arrival - $unit_target)}] [llength $free_links]]
+    }
+}
+
+# the last link goes again if the chain came nearer without it
+while {[llength $free_links] > [lindex $free_best 1]} {
+    set top [lindex $free_links end]
+    set below [lindex $free_links end-1]
+    set top_net [[$top findITerm Y] getNet]
+    if {$below eq ""} {
+        foreach iterm $free_loads {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    } else {
+        [$below findITerm A] disconnect
+        [$below findITerm A] connect $root_net
+    }
+    odb::dbInst_destroy $top
+    odb::dbNet_destroy $top_net
+    set free_links [lrange $free_links 0 end-1]
+}
+foreach link $free_links { $link setDoNotTouch 1 }
+detailed_placement
+estimate_parasitics -placement
+set free_arrival [mean_arrival $free_registers slow]
+puts [format "never-gated registers %.1f ps at the slow corner with %d links, units %.1f ps" \
+    $free_arrival [llength $free_links] $unit_target]
+
 # leads still outside the window once the chains settled
 # a macro clocked too early gets delay links ahead of its buffer, and one clocked too late moves to an earlier
 # branch of its unit, the gate's own output included
@@ -728,6 +805,8 @@ dict for {name plan} $chains {
     lappend gate_lines [format "%-44s %d buffers below the root, %2d in its chain, registers %6.1f ps (built %6.1f)" \
         [$gate getName] $depth $links [mean_arrival $sample slow] $target]
 }
+
+lappend gate_lines [format "never-gated registers %6.1f ps, %d links at the top of their tree" $free_arrival [llength $free_links]]
 
 set lines [list [format "root %s at %.2f %.2f um" [$root getName] \
     [from_dbu [[$root getBBox] xMin]] [from_dbu [[$root getBBox] yMin]]]]

@@ -67,3 +67,16 @@ In ``tree-trial-2`` sign-off's slack and electrical checks pass in both modes at
 Of the 20 SRAM pins outside the window, 12 miss it by less than 1 ps at the clock tree stage (29.5 to 30.0 ps, or 40.2 to 40.3 ps), and legalization after the choice moves a branch's arrival by that much.
 Bank 7's SRAMs lead by 12.6 and 16.4 ps, because no branch of bank 7 within 120 um of them arrives earlier; a branch further away would put a long stub on the unit's tree.
 The lead window stays open in ``signoff/pending`` with these figures.
+
+The whole run of record (``runs/signoff-clean.rst``) then failed sign-off's port rule: the never-gated registers beside the ports, which stay on the root's own tree as the builder balanced it, arrived up to 59 ps before the mean of all registers at SS, against 40 ps.
+The clock tree stage now also puts a chain at the top of the never-gated tree, tuned like the units' chains to the units' arrival.
+Run ``tree-trial-3`` rebuilt the layout from the placed database of ``tree-trial-2`` with that stage, at six threads for the tree and eight for routing.
+One BUFx12f link was enough; the flow's own measure of the never-gated rail registers, with the extracted parasitics, reads:
+
+::
+
+    tree-trial-2  slow mean 396.6 ps, 128 never-gated rail registers, worst 61.2 ps from the mean at g_rail[1].u_rail.link_up
+    tree-trial-3  slow mean 381.7 ps, 128 never-gated rail registers, worst 18.6 ps from the mean at g_rail[3].u_rail.link_up
+
+It routed with no violation at +4.6 ps of setup at SS and +7.5 ps of hold at FF in the flow's timing.
+No sign-off has run on it yet.

@@ -26,3 +26,4 @@ eco1-flow,2026-12-25,97702bd+,detailed route,16,114162,-225.4,-17858.9,5.7,,1906
 eco2-flow,2026-12-26,09658db,detailed route,16,113374,-6.8,-10.7,6.6,,0,71327,second ECO from the routed base: 101 registers changed and 8 new flags; 1174 cells added and 19 moved against 1189 allowed; 25 spares; proof of the routed netlist inconclusive at 1200 s; the sequencer gate enable was left unchanged
 eco2-spares,2026-12-26,09658db+,detailed route,16,113291,-33.3,-336.9,6.9,,0,71327,used spares keep their sites; 1091 cells added and 17 moved; repair took another course; scan shift 16 of 16; frozen fails on clock tree and placement; proof inconclusive at 1800 s; sequencer gate enable unchanged, so an idle MOVED clear is lost
 signoff-clean,2026-12-26,a9a6fec,sign-off,16,113023,21.5,0,7.1,0,0,71327,make signoff in a fresh clone: SIGNOFF FAIL with 26 checks passed and clocks failed (never-gated port registers 59 ps before the mean at SS against 40); IR 2.67% and 1.81%; every own check and bad case passed; 168 minutes
+tree-trial-3,2026-12-26,1f9b864+,detailed route,16,113531,4.6,0,7.5,0,0,71327,never-gated tree brought to the units' arrival by one BUFx12f link at its top; never-gated rail registers within 18.6 ps of the mean at SS and 17.6 at FF (61.2 and 32.0 in tree-trial-2) by the flow's measure; flow figures only
