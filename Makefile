@@ -420,8 +420,8 @@ $(BUILD_ROOT)/$(1)/synth/$(TOP).v: $(BUILD_ROOT)/$(1)/synth/rtl.f $(call source_
 $(BUILD_ROOT)/$(1)/routed.odb: private BUILD = $(BUILD_ROOT)/$(1)
 $(BUILD_ROOT)/$(1)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
 $(BUILD_ROOT)/$(1)/routed.odb: $(call output_stamp,final.odb) $(BUILD_ROOT)/$(1)/stamps/synth/$(TOP).v.sha \
-		$(call source_stamps,flow/eco.tcl $(LATE_COMMON) $(FUNC_SDC)) | $(BUILD_ROOT)/$(1)/logs
-	BASE_DIR=$(BUILD_ROOT)/$(TOP) $$(call layout_stage,eco)
+		$(call source_stamps,flow/eco.tcl $(wildcard eco/$(1).tcl) $(LATE_COMMON) $(FUNC_SDC)) | $(BUILD_ROOT)/$(1)/logs
+	BASE_DIR=$(BUILD_ROOT)/$(TOP) $(if $(wildcard eco/$(1).tcl),ECO_EDITS=eco/$(1).tcl) $$(call layout_stage,eco)
 
 $(BUILD_ROOT)/$(1)/final/$(TOP).def: private BUILD = $(BUILD_ROOT)/$(1)
 $(BUILD_ROOT)/$(1)/final/$(TOP).def: $(BUILD_ROOT)/$(1)/stamps/routed.odb.sha \
@@ -436,15 +436,22 @@ $(BUILD_ROOT)/$(1)/final/$(TOP).gds: $(BUILD_ROOT)/$(1)/stamps/final/$(TOP).def.
 		-rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd gds_file=$$@ > $(BUILD_ROOT)/$(1)/logs/merge_gds.log 2>&1 \
 		|| { tail -20 $(BUILD_ROOT)/$(1)/logs/merge_gds.log; exit 1; }
 
-# the routed netlist against the patched RTL, in two proofs: the RTL against its synthesis, and that netlist
-# against the routed one. The routed netlist is the base's outside the copied cones, so the synthesis hints
-# do not fit it.
 $(BUILD_ROOT)/$(1)/equiv/final_functional.v: $(BUILD_ROOT)/$(1)/final/$(TOP).def
 	$$(call layout_netlist,$(BUILD_ROOT)/$(1)/final.odb,,$$@,scan_out)
 
 equiv-$(1): private DESIGN_JSON = $(BUILD_ROOT)/$(1)/design.json
 equiv-$(1): private RTL_FILES = $$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("$(BUILD_ROOT)/$(1)/design.json"))["files"]))')
+ifneq ($(wildcard eco/$(1).tcl),)
+# written edits keep the base's netlist around them, so the base's synthesis hints lead the proof against the
+# patched RTL
+equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v
+	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/final,$$<,$(BUILD)/synth/hints,scan_out,scan_en=0)
+	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
+else
+# the routed netlist against the patched RTL, in two proofs: the RTL against its synthesis, and that netlist
+# against the routed one. The routed netlist is the base's outside the copied cones, so the synthesis hints
+# do not fit it.
 equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth/$(TOP).v scripts/drop_outputs.py
 	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/synth,$(BUILD_ROOT)/$(1)/synth/$(TOP).v,$(BUILD_ROOT)/$(1)/synth/hints)
 	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/synth)
@@ -453,6 +460,7 @@ equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth
 	$$(call netlist_job,$(BUILD_ROOT)/$(1)/equiv/final,$(BUILD_ROOT)/$(1)/equiv/synth_functional.v,$$<,\
 		$(BUILD_ROOT)/$(1)/equiv/synth/in/ref.v.boxes,scan_en=0)
 	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
+endif
 
 # the chains as the patch stage left them
 scan-shift-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).v $(CHECKS)/cells.f

@@ -332,87 +332,98 @@ proc layout_name {name} {
     string map {[ \\[ ] \\]} [string range $name 1 end]
 }
 
-read_netlist old $base_dir/synth/$top.v
-read_netlist new $netlist
-puts "netlists read: [array size old_master] cells before, [array size new_master] after"
-
-# endpoints whose signals differ
+# a written edit script, where the revision has one, takes the place of the netlist comparison
+set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 set changed_registers {}
 set new_registers {}
 set reclocked_registers {}
-foreach inst [lsort [array names new_master]] {
-    switch [kind_of $new_master($inst)] {
-        flop {
-            if {![info exists old_master($inst)] || [kind_of $old_master($inst)] ne "flop"} {
-                lappend new_registers $inst
-            } elseif {[class_key [clock_class new $inst]] ne [class_key [clock_class old $inst]]} {
-                lappend reclocked_registers $inst
-            } elseif {[signature new [pin_net new $inst D]] != [signature old [pin_net old $inst D]]} {
-                lappend changed_registers $inst
-            }
-        }
-        gate {
-            if {[string match {*clockgate$*} $inst]} continue
-            if {![info exists old_master($inst)]} { error "new unit clock gate $inst" }
-            if {[signature new [pin_net new $inst ENA]] != [signature old [pin_net old $inst ENA]]} {
-                lappend changed_registers $inst
-            }
-        }
-    }
-}
 set changed_macro_pins {}
-foreach inst [array names new_master] {
-    if {[kind_of $new_master($inst)] ne "macro"} continue
-    set outs [master_outputs $new_master($inst)]
-    foreach {pin net} $new_pins($inst) {
-        if {$pin in $outs || [regsub {\[\d+\]$} $pin {}] in $outs} continue
-        if {[signature new $net] != [signature old [pin_net old $inst $pin]]} {
-            lappend changed_macro_pins [list $inst $pin]
+set changed_outputs {}
+set eco_endpoints {}
+
+if {$edits eq ""} {
+    read_netlist old $base_dir/synth/$top.v
+    read_netlist new $netlist
+    puts "netlists read: [array size old_master] cells before, [array size new_master] after"
+
+    # endpoints whose signals differ
+    set changed_registers {}
+    set new_registers {}
+    set reclocked_registers {}
+    foreach inst [lsort [array names new_master]] {
+        switch [kind_of $new_master($inst)] {
+            flop {
+                if {![info exists old_master($inst)] || [kind_of $old_master($inst)] ne "flop"} {
+                    lappend new_registers $inst
+                } elseif {[class_key [clock_class new $inst]] ne [class_key [clock_class old $inst]]} {
+                    lappend reclocked_registers $inst
+                } elseif {[signature new [pin_net new $inst D]] != [signature old [pin_net old $inst D]]} {
+                    lappend changed_registers $inst
+                }
+            }
+            gate {
+                if {[string match {*clockgate$*} $inst]} continue
+                if {![info exists old_master($inst)]} { error "new unit clock gate $inst" }
+                if {[signature new [pin_net new $inst ENA]] != [signature old [pin_net old $inst ENA]]} {
+                    lappend changed_registers $inst
+                }
+            }
         }
     }
-}
-set changed_outputs {}
-foreach port $new_outputs {
-    if {[signature new $port] != [signature old $port]} { lappend changed_outputs $port }
-}
-# every bit of a register field that the patterns show changed is taken as changed, since a difference that
-# only rare patterns reach is often missed in some bits
-proc field_of {name} {
-    regsub -all {\[\d+\]} [regsub {\$_\w+$} $name {}] {} field
-    return $field
-}
-set changed_fields {}
-foreach name $changed_registers { dict set changed_fields [field_of $name] 1 }
-foreach name [array names new_master] {
-    if {[kind_of $new_master($name)] ne "flop" || $name in $changed_registers || $name in $new_registers} continue
-    if {$name in $reclocked_registers || ![dict exists $changed_fields [field_of $name]]} continue
-    lappend changed_registers $name
-}
-
-set removed_registers {}
-foreach inst [array names old_master] {
-    if {[kind_of $old_master($inst)] eq "flop" && ![info exists new_master($inst)]} { lappend removed_registers $inst }
-}
-if {[llength $removed_registers]} {
-    error "registers left out of the new netlist: [join [lrange $removed_registers 0 9] {, }]"
-}
-puts "registers changed [llength $changed_registers], new [llength $new_registers],\
-    on other clock gates [llength $reclocked_registers]; macro pins [llength $changed_macro_pins],\
-    outputs [llength $changed_outputs]"
-
-# old nets by signature, and old gates by function and inputs, for reuse
-foreach net [array names old_driver] {
-    lappend old_nets([signature old $net]) $net
-}
-foreach inst [array names old_master] {
-    if {[kind_of $old_master($inst)] ni {logic buffer}} continue
-    set outs [master_outputs $old_master($inst)]
-    set inputs {}
-    foreach {pin net} $old_pins($inst) {
-        if {$pin ni $outs} { lappend inputs $pin [layout_name $net] }
+    set changed_macro_pins {}
+    foreach inst [array names new_master] {
+        if {[kind_of $new_master($inst)] ne "macro"} continue
+        set outs [master_outputs $new_master($inst)]
+        foreach {pin net} $new_pins($inst) {
+            if {$pin in $outs || [regsub {\[\d+\]$} $pin {}] in $outs} continue
+            if {[signature new $net] != [signature old [pin_net old $inst $pin]]} {
+                lappend changed_macro_pins [list $inst $pin]
+            }
+        }
     }
-    foreach {pin net} $old_pins($inst) {
-        if {$pin in $outs} { set old_gates([list [family $old_master($inst)] $pin $inputs]) $net }
+    set changed_outputs {}
+    foreach port $new_outputs {
+        if {[signature new $port] != [signature old $port]} { lappend changed_outputs $port }
+    }
+    # every bit of a register field that the patterns show changed is taken as changed, since a difference that
+    # only rare patterns reach is often missed in some bits
+    proc field_of {name} {
+        regsub -all {\[\d+\]} [regsub {\$_\w+$} $name {}] {} field
+        return $field
+    }
+    set changed_fields {}
+    foreach name $changed_registers { dict set changed_fields [field_of $name] 1 }
+    foreach name [array names new_master] {
+        if {[kind_of $new_master($name)] ne "flop" || $name in $changed_registers || $name in $new_registers} continue
+        if {$name in $reclocked_registers || ![dict exists $changed_fields [field_of $name]]} continue
+        lappend changed_registers $name
+    }
+
+    set removed_registers {}
+    foreach inst [array names old_master] {
+        if {[kind_of $old_master($inst)] eq "flop" && ![info exists new_master($inst)]} { lappend removed_registers $inst }
+    }
+    if {[llength $removed_registers]} {
+        error "registers left out of the new netlist: [join [lrange $removed_registers 0 9] {, }]"
+    }
+    puts "registers changed [llength $changed_registers], new [llength $new_registers],\
+        on other clock gates [llength $reclocked_registers]; macro pins [llength $changed_macro_pins],\
+        outputs [llength $changed_outputs]"
+
+    # old nets by signature, and old gates by function and inputs, for reuse
+    foreach net [array names old_driver] {
+        lappend old_nets([signature old $net]) $net
+    }
+    foreach inst [array names old_master] {
+        if {[kind_of $old_master($inst)] ni {logic buffer}} continue
+        set outs [master_outputs $old_master($inst)]
+        set inputs {}
+        foreach {pin net} $old_pins($inst) {
+            if {$pin ni $outs} { lappend inputs $pin [layout_name $net] }
+        }
+        foreach {pin net} $old_pins($inst) {
+            if {$pin in $outs} { set old_gates([list [family $old_master($inst)] $pin $inputs]) $net }
+        }
     }
 }
 
@@ -668,6 +679,25 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# middle of the placed cells that a new cell connects to
+proc neighbour_center {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [center $cell] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
@@ -796,6 +826,166 @@ foreach inst [concat $new_registers $reclocked_registers] {
         dict set moved_clocks [$layout getName] [$leaf getName]
     }
     dict set clock_neighbours [$layout getName] $neighbour
+}
+
+# written edits
+# they find the base's cells and nets by name and by what drives them, and change only the logic that the
+# patched RTL changes
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no cell $name" }
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# the register that a net repeats through buffers and inverters, and whether it is its true value
+# (a scan flop gives only QN)
+proc repeated_register {net} {
+    set inverted 1
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob -- $master {
+            SDFH* { return [list [$inst getName] [expr {!$inverted}]] }
+            INV* { set inverted [expr {!$inverted}] }
+            BUF* {}
+            default { return "" }
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# an input port's signal, after its input buffer
+proc port_signal {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# one gate on given nets, a spare of the unit where one of that function is left and spares are allowed.
+# Spares are small cells parked beside their unit, so paths with little slack take new cells.
+set spares_allowed 1
+set place_hints {}
+proc gate {master module args} {
+    set cell ""
+    if {$::spares_allowed} { set cell [take_spare [family $master] $module] }
+    if {$cell eq ""} { set cell [new_cell $master] }
+    foreach {pin net} $args {
+        connect_pin [$cell findITerm $pin] $net
+    }
+    output_net $cell Y
+}
+
+# a new gate that drives a pin is placed beside that pin's cell
+proc beside {net inst} {
+    global place_hints
+    dict set place_hints [[[driver_of $net] getInst] getName] $inst
+    return $net
+}
+
+# a net with a register's true value: an inverter that the base already hangs on QN, or a new one
+proc true_net {flop} {
+    set complement [[$flop findITerm QN] getNet]
+    foreach iterm [$complement getITerms] {
+        set inst [$iterm getInst]
+        if {[string match INV* [[$inst getMaster] getName]] && [$iterm getMTerm] ne "NULL" \
+            && [[$iterm getMTerm] getName] eq "A"} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    gate INVx1_ASAP7_75t_R [module_of [$flop getName]] A $complement
+}
+
+# the not-reset of a domain, rebuilt from its synchronizer: scan mode takes the pin, as the RTL does
+proc free_of_reset {sync pin unit} {
+    set scan_mode [port_signal scan_mode]
+    gate AO21x1_ASAP7_75t_R $unit A1 [port_signal $pin] A2 $scan_mode \
+        B [gate NOR2x1_ASAP7_75t_R $unit A $scan_mode B [[[find_inst $sync] findITerm QN] getNet]]
+}
+
+# a fabric read of word 0, the ID register
+proc id_read_net {unit} {
+    set address_low [gate OR4x1_ASAP7_75t_R $unit A [port_signal {ahb_haddr[0]}] B [port_signal {ahb_haddr[1]}] \
+        C [port_signal {ahb_haddr[2]}] D [port_signal {ahb_haddr[3]}]]
+    set address_middle [gate OR4x1_ASAP7_75t_R $unit A [port_signal {ahb_haddr[4]}] B [port_signal {ahb_haddr[5]}] \
+        C [port_signal {ahb_haddr[6]}] D [port_signal {ahb_haddr[7]}]]
+    set address_top [gate OR4x1_ASAP7_75t_R $unit A [port_signal {ahb_haddr[8]}] B [port_signal {ahb_haddr[9]}] \
+        C [port_signal {ahb_haddr[10]}] D [port_signal {ahb_haddr[11]}]]
+    set not_word_read [gate OR3x1_ASAP7_75t_R $unit A [port_signal {ahb_hsize[2]}] B [port_signal {ahb_hsize[0]}] \
+        C [port_signal ahb_hwrite]]
+    set not_id [gate OR4x1_ASAP7_75t_R $unit A $address_low B $address_middle C $address_top D $not_word_read]
+    set taken [gate AND5x1_ASAP7_75t_R $unit A [port_signal ahb_hsel] B [port_signal ahb_hready] \
+        C [port_signal {ahb_htrans[1]}] D [port_signal {ahb_hsize[1]}] \
+        E [free_of_reset {u_fabric_reset.sync_q$_DFF_P_} fabric_rst_n $unit]]
+    gate NOR2x1_ASAP7_75t_R $unit A $not_id B [gate INVx1_ASAP7_75t_R $unit A $taken]
+}
+
+# every load of a net but the scan inputs goes to another net
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        connect_pin $iterm $to
+    }
+}
+
+# registers, ports and macros that a pin's signal reaches through logic
+proc fanout_endpoints {iterm} {
+    set endpoints {}
+    set seen {}
+    set pending [list $iterm]
+    while {[llength $pending]} {
+        set pin [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            dict set endpoints [$inst getName] 1
+            continue
+        }
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} { dict set endpoints port 1 }
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isOutputSignal]} { lappend pending $load }
+            }
+        }
+    }
+    dict keys $endpoints
+}
+
+# a register that the patched RTL adds: a spare flop of its unit renamed, or a new one
+proc add_flop {name} {
+    global base_places spare_names
+    set inst [take_spare SDFH $name]
+    if {$inst eq ""} { return [new_cell SDFHx1_ASAP7_75t_R $name] }
+    set spare [$inst getName]
+    if {![$inst rename $name]} { error "cannot rename $spare to $name" }
+    dict set base_places $name [dict get $base_places $spare]
+    dict unset base_places $spare
+    dict set spare_names $name $spare
+    return $inst
+}
+
+if {$edits ne ""} {
+    source $edits
 }
 
 # scan chains
@@ -966,25 +1156,6 @@ proc unoccupy {name} {
     }
 }
 
-# middle of the placed cells that a new cell connects to
-proc neighbour_center {inst} {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
-            lassign [center $cell] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {![llength $xs]} { return "" }
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
-
 # a spare of the base stays on its own site while no other cell covers it, so that only a spare that repair made
 # wider moves
 proc keep_place {inst} {
@@ -1013,8 +1184,9 @@ proc keep_place {inst} {
 }
 
 proc place_added {} {
-    global added block patch_spares spare_names base_places
-    set waiting [lmap name [concat [dict keys $added] [dict keys $patch_spares] [dict keys $spare_names]] { $block findInst $name }]
+    global added block patch_spares spare_names base_places place_hints
+    # spares of the base settle first, so that a new cell never takes the site of a spare that keeps its size
+    set waiting [lmap name [concat [dict keys $spare_names] [dict keys $patch_spares] [dict keys $added]] { $block findInst $name }]
     set waiting [lsearch -all -inline -not -exact $waiting NULL]
     foreach inst $waiting { unoccupy [$inst getName] }
     # cells whose neighbours are all new wait for them
@@ -1025,6 +1197,8 @@ proc place_added {} {
                 && [keep_place $inst]} continue
             if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
                 set point [center $inst]
+            } elseif {[dict exists $place_hints [$inst getName]]} {
+                set point [center [dict get $place_hints [$inst getName]]]
             } else {
                 set point [neighbour_center $inst]
             }
@@ -1183,7 +1357,7 @@ dict for {name place} $base_places {
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 read_mode_constraints
 
-set endpoints {}
+set endpoints $eco_endpoints
 foreach inst [concat $changed_registers $new_registers $reclocked_registers] {
     set pin [expr {[kind_of $new_master($inst)] eq "gate" ? "ENA" : "D"}]
     lappend endpoints "[layout_name $inst]/$pin"
