@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 5dc3c01..2eca129 100644
+index 4e3c50d..d514d8e 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -116,7 +116,7 @@ These cases were found by reading the plan, and were then run on the design.
@@ -12,14 +12,14 @@ index 5dc3c01..2eca129 100644
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fa769eb..f31186c 100644
+index fa769eb..919c00e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -229,6 +229,9 @@ Rail engine rules
  -----------------
  
  * The rail engine returns its whole credit pool after each rising edge of ``rail_link_up``.
-+* For each descriptor that it accepts, the rail engine returns ``cost + 1`` credits, the chunk's credits and one header credit, in one or more credit returns.
++* For each descriptor that it accepts, the rail engine returns ``cost + 1`` credits, the chunk's credits and one header credit, in one or more credit returns (255 at a cost of 255).
 +  A revision whose ID reads version 1 or 3 takes ``cost`` credits a chunk, so the rail engine chooses its rule from the ID register.
 +* Each pool must be at least ``cost + 1`` credits, because a rail whose credit never covers one chunk holds every phase in which it has a chunk to issue.
  * After ``rail_link_up`` falls it sends no credit return or completion for a descriptor that it accepted before the fall.
@@ -41,12 +41,12 @@ index fa769eb..f31186c 100644
       - RW
       - 4
 -     - ``[7:0]`` credits per chunk
-+     - ``[7:0]`` credits per chunk, not counting the header credit that every chunk adds
++     - ``[7:0]`` credits per chunk, not counting the header credit that every chunk adds. A chunk takes at most 255 credits, so a cost of 255 takes no header credit.
     * - 0x010
       - THRESHOLD
       - fabric
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b20e128..594cf98 100644
+index 0ae87e4..48b292b 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -31,7 +31,7 @@ Parameters and terms
@@ -54,7 +54,7 @@ index b20e128..594cf98 100644
     * - cost
       - 0 to 255, default 4
 -     - credits that one chunk costs, from the CHUNK_COST register at start
-+     - credits of one chunk, from the CHUNK_COST register at start, to which every chunk adds one header credit
++     - credits of one chunk, from the CHUNK_COST register at start, to which every chunk adds one header credit, up to 255 in all
  
  A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
  Each destination has a queue of eight slots.
@@ -88,7 +88,7 @@ index b20e128..594cf98 100644
 +For each chunk issued, the sequencer debits ``cost + 1`` from the rail's credit counter and reserves one tag and one buffer entry, so a chunk in flight always finds them.
  A credit return in the same cycle as a debit is added in the same cycle.
  Credit counters are 16 bits and saturate at 65,535.
-+One chunk takes 1 to 256 credits and two chunks up to 512, so the debit needs 10 bits.
++The register block hands ``cost + 1`` to the sequencer at START, in the same 8 bits, so the compares and the debit keep their widths, and a cost of 255 takes 255 credits a chunk, header credit included.
  
  The phase number is advanced modulo D, and every bank's local index with it.
  
@@ -105,16 +105,16 @@ index b20e128..594cf98 100644
  A completion whose tag is outstanding on that rail, and not already done, sets the tag's bit in the rail's 128-bit done vector.
  A completion for a tag that is not outstanding, or whose bit is already set, is dropped and counted in DROPPED.
 diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
-index 383d076..966ded8 100644
+index 383d076..c5e7634 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
 @@ -275,8 +275,13 @@ package kahala_sched_model_pkg;
        return queue[d].size() > 0 && queue[d][0].present <= t;
      endfunction
  
-+    // a chunk costs its credits and one header credit
++    // a chunk costs its credits and one header credit, up to 255 in all
 +    function int chunk_credits();
-+      return cost + 1;
++      return cost == 255 ? 255 : cost + 1;
 +    endfunction
 +
      function bit has_room(int r, int chunks);
@@ -163,48 +163,39 @@ index 037c2ad..4d55417 100644
  
    logic        fabric_gclk;
    logic        fabric_active;
-diff --git a/rtl/sched_sequencer.sv b/rtl/sched_sequencer.sv
-index cddd55b..3c1acf2 100644
---- a/rtl/sched_sequencer.sv
-+++ b/rtl/sched_sequencer.sv
-@@ -220,15 +220,19 @@ module sched_sequencer #(
-   logic [16:0] credit_sum [8];
-   logic [8:0]  spare_tags_sum [8];
-   logic [3:0]  spare_entries_sum [8];
--  logic [8:0]  debit [8];
-+  logic [8:0]  chunk_credits;
-+  logic [9:0]  debit [8];
-   logic [1:0]  reserve [8];
+diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
+index 91e00bb..1aeaa86 100644
+--- a/rtl/sched_regs_core.sv
++++ b/rtl/sched_regs_core.sv
+@@ -50,6 +50,7 @@ module sched_regs_core #(
+   logic        startable;
+   logic        clearing;
+   logic        accept_start;
++  logic [7:0]  chunk_credits;
+   logic        ledger_go;
+   logic        quick_answer;
  
-+  // each chunk also takes one header credit
-+  assign chunk_credits = {1'b0, cost_q} + 9'd1;
+@@ -88,6 +89,9 @@ module sched_regs_core #(
+   assign quick_answer = req_start || (req_ledger && clearing);
+ 
+   // start and settings
++  // the cost goes to the sequencer with the chunk's header credit, held at 255 since its counts are 8 bits wide
++  assign chunk_credits = req_cost == 8'hff ? 8'hff : req_cost + 8'd1;
 +
-   always_comb begin
-     for (int r = 0; r < 8; r++) begin
-       reserve[r] = adv_q ? chunks_used_q[r] : 2'd0;
--      debit[r]   = 9'd0;
--      if (reserve[r][0]) debit[r] = {1'b0, cost_q};
--      if (reserve[r][1]) debit[r] = {cost_q, 1'b0};
-+      debit[r]   = 10'd0;
-+      if (reserve[r][0]) debit[r] = {1'b0, chunk_credits};
-+      if (reserve[r][1]) debit[r] = {chunk_credits, 1'b0};
-       credit_left[r]       = {1'b0, credit_q[r]} - 17'(debit[r]);
-       credit_left_up[r]    = credit_left[r][16:4] + 13'd1;
-       credit_low[r]        = {1'b0, credit_left[r][3:0]} + {1'b0, credit_valid_in_q[r] ? credit_count_in_q[4*r +: 4] : 4'd0};
-@@ -323,8 +327,9 @@ module sched_sequencer #(
-     for (int r = 0; r < 8; r++) begin
-       ready_first[r]  = has_first_q[r] && bank_ready[3'(rank_q + 3'(r))];
-       ready_second[r] = has_second_q[r] && bank_ready[second_bank_q[r]];
--      cover_one[r]    = credit_q[r] >= {8'd0, cost_q} && spare_tags_q[r] != 8'd0 && spare_entries_q[r] != 3'd0;
--      cover_two[r]    = credit_q[r] >= {7'd0, cost_q, 1'b0} && spare_tags_q[r] >= 8'd2 && spare_entries_q[r] >= 3'd2;
-+      // credit above cost covers cost + 1, and above 2 cost + 1 covers two chunks, so the compares need no adder
-+      cover_one[r]    = credit_q[r] > {8'd0, cost_q} && spare_tags_q[r] != 8'd0 && spare_entries_q[r] != 3'd0;
-+      cover_two[r]    = credit_q[r] > {7'd0, cost_q, 1'b1} && spare_tags_q[r] >= 8'd2 && spare_entries_q[r] >= 3'd2;
-       take_first[r]   = ready_first[r] && (!ready_second[r] || cover_two[r] || !turn_q[r]);
-       take_second[r]  = ready_second[r] && (!ready_first[r] || cover_two[r] || turn_q[r]);
-       rail_ok_d[r]    = !(ready_first[r] || ready_second[r]) || cover_one[r];
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       start         <= 1'b0;
+@@ -99,7 +103,7 @@ module sched_regs_core #(
+       start <= accept_start;
+       if (accept_start) begin
+         set_rank      <= req_rank;
+-        set_cost      <= req_cost;
++        set_cost      <= chunk_credits;
+         set_threshold <= req_threshold;
+         set_rebalance <= req_rebalance;
+       end
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..18fcd19 100644
+index 8af8472..b5bba1c 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -28,6 +28,9 @@ module kahala_sched_tb;
@@ -225,8 +216,20 @@ index 8af8472..18fcd19 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
+@@ -223,6 +227,11 @@ module kahala_sched_tb;
+     return rng_state;
+   endfunction
+ 
++  // credits that the rail engine returns for one chunk, header credit included
++  function automatic int header_credits(int cost);
++    return cost == 255 ? 255 : cost + 1;
++  endfunction
++
+   function automatic int rand_below(int n);
+     if (n <= 1) return 0;
+     return int'(rand32() % n);
 diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index c01169c..f0a02ba 100644
+index c01169c..5b82bce 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
 @@ -86,6 +86,7 @@
@@ -244,7 +247,7 @@ index c01169c..f0a02ba 100644
 -    insert_credit_due(r, cycle + engine_credit_latency[r] + rand_below(engine_credit_jitter[r] + 1), engine_cost);
 +    // the header credit comes back with the chunk's own
 +    if (!engine_keep_credits[r]) begin
-+      insert_credit_due(r, cycle + engine_credit_latency[r] + rand_below(engine_credit_jitter[r] + 1), engine_cost + 1);
++      insert_credit_due(r, cycle + engine_credit_latency[r] + rand_below(engine_credit_jitter[r] + 1), header_credits(engine_cost));
 +    end
      word = int'(data[15:9]);
      if (chance(engine_error_percent[r])) word |= 'h80;
@@ -259,7 +262,7 @@ index c01169c..f0a02ba 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..7686aed 100644
+index 9aad52c..33c5a91 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -407,7 +410,7 @@ index 9aad52c..7686aed 100644
 +  endtask
 +
 +  task automatic header_rule(int cost);
-+    int     one = cost + 1;
++    int     one = header_credits(cost);
 +    int     rank = rand_below(ranks);
 +    int     short_rail = rand_below(8);
 +    int     giver = 1 + rand_below(7);
