@@ -66,7 +66,7 @@ index fa769eb..0b1def1 100644
 +   * - a fabric reset and a MOVED write in its data phase
 +     - the flags are cleared if the write's request was raised before the reset and are unchanged if it was not, and the response is lost in both cases
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b20e128..9fc86c8 100644
+index 0ae87e4..c776bff 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -82,7 +82,7 @@ The core domain moves through these states:
@@ -99,7 +99,7 @@ index b20e128..9fc86c8 100644
  Clock gating and idle
  ---------------------
  
-@@ -287,11 +301,19 @@ Clocks and crossings
+@@ -287,11 +301,20 @@ Clocks and crossings
       - AHB-Lite slave and fabric registers
  
  The clocks are asynchronous to each other.
@@ -114,13 +114,14 @@ index b20e128..9fc86c8 100644
 +AHB-Lite gives the write data only in the data phase, so the mask is loaded in the data phase, as late as the edge that raises the request, and not before it.
 +This is safe because the core reads the mask only after its two synchronizer stages, at least two core cycles after that edge, and the path from the held mask into the core is bounded by the design's max-delay constraint between the clocks (one core cycle, 800 ps).
 +The fabric side raises the request at the end of the first fabric cycle of the access's data phase, when the acknowledge of the previous access has already fallen.
-+The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third, where a write of MOVED clears its flags.
++The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third.
++A write of MOVED clears its flags at the end of the next cycle, from a register beside the request logic, so that the enable of the sequencer's clock gate, which sits near the clock root, arrives early in that cycle.
 +In silicon the first stage may resolve a cycle late, so this cycle is exact only in simulation.
 +
  The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
  
  Resets
-@@ -312,7 +334,7 @@ Its outputs take their reset values at the first of those edges and hold them un
+@@ -312,7 +335,7 @@ Its outputs take their reset values at the first of those edges and hold them un
       - what it clears
     * - ``core_rst_n``
       - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
@@ -129,7 +130,7 @@ index b20e128..9fc86c8 100644
     * - ``fabric_rst_n``
       - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
       - the AHB slave and the fabric registers
-@@ -337,11 +359,13 @@ A core reset alone
+@@ -337,11 +360,13 @@ A core reset alone
  A fabric reset alone
  --------------------
  
@@ -291,7 +292,7 @@ index e692a40..71efb03 100644
    assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
  
 diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 037c2ad..93829ca 100644
+index 037c2ad..fefe343 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
 @@ -36,6 +36,8 @@ module sched_regs #(
@@ -336,25 +337,31 @@ index 037c2ad..93829ca 100644
          hreadyout_next = 1'b1;
          arm_next       = 1'b0;
        end else if (!ack_sync) begin
-@@ -263,6 +266,8 @@ module sched_regs #(
- 
-   // held request
-   // no reset, so a request cut short by a fabric reset still shows the core a stable bundle
-+  // a MOVED write loads its clear mask into the cost field in its data phase, at the edge that raises the request,
-+  // which is in time because the core takes it only after its two synchronizer stages
-   always_ff @(posedge fabric_gclk) begin
-     if (launch) begin
-       held_start     <= ahb_hwrite;
-@@ -272,6 +277,8 @@ module sched_regs #(
-       held_cost      <= cost_next;
+@@ -269,12 +272,22 @@ module sched_regs #(
+       held_ledger    <= word[9];
+       held_address   <= word[8:0];
+       held_rank      <= rank_next;
+-      held_cost      <= cost_next;
        held_threshold <= threshold_next;
        held_rebalance <= rebalance_next;
-+    end else if (arm_q && held_start && held_address[3]) begin
-+      held_cost <= ahb_hwdata[7:0];
      end
    end
  
-@@ -307,6 +314,8 @@ module sched_regs #(
++  // a MOVED write loads its clear mask into the cost field in its data phase, at the edge that raises the request,
++  // which is in time because the core takes it only after its two synchronizer stages. That data phase never
++  // meets a launch, because the bus waits on it.
++  always_ff @(posedge fabric_gclk) begin
++    if (arm_q && held_start && held_address[3]) begin
++      held_cost <= ahb_hwdata[7:0];
++    end else if (launch) begin
++      held_cost <= cost_next;
++    end
++  end
++
+   // core side
+   sched_regs_core #(
+     .DESTS_PER_BANK (DESTS_PER_BANK)
+@@ -307,6 +320,8 @@ module sched_regs #(
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -364,7 +371,7 @@ index 037c2ad..93829ca 100644
      .ledger_rd_dest (ledger_rd_dest),
      .ledger_rd_ack  (ledger_rd_ack),
 diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
-index 91e00bb..828cbae 100644
+index 91e00bb..2cea32d 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
 @@ -32,6 +32,8 @@ module sched_regs_core #(
@@ -376,15 +383,16 @@ index 91e00bb..828cbae 100644
  
    output logic                        ledger_rd_req,
    output logic [8:0]                  ledger_rd_dest,
-@@ -50,6 +52,7 @@ module sched_regs_core #(
+@@ -50,6 +52,8 @@ module sched_regs_core #(
    logic        startable;
    logic        clearing;
    logic        accept_start;
 +  logic        moved_write;
++  logic        moved_clear_q;
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -81,9 +84,11 @@ module sched_regs_core #(
+@@ -81,9 +85,11 @@ module sched_regs_core #(
  
    // decisions at the request edge
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
@@ -397,18 +405,28 @@ index 91e00bb..828cbae 100644
    assign ledger_go    = req_edge && req_ledger && !clearing;
    assign quick_answer = req_start || (req_ledger && clearing);
  
-@@ -131,6 +136,10 @@ module sched_regs_core #(
+@@ -131,6 +137,20 @@ module sched_regs_core #(
  
    assign ledger_rd_dest = access_address_q;
  
 +  // moved flag clear
-+  // a MOVED write brings its mask in the cost field of the held request, which only START reads otherwise
-+  assign moved_clear = {8{req_edge && moved_write}} & req_cost;
++  // a MOVED write brings its mask in the cost field of the held request, which only START reads otherwise. The
++  // clear acts a cycle after the request edge, from a register, so the sequencer's clock gate far away takes its
++  // enable early in the cycle; the mask is still held then, since the acknowledge comes a cycle later.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      moved_clear_q <= 1'b0;
++    end else begin
++      moved_clear_q <= req_edge && moved_write;
++    end
++  end
++
++  assign moved_clear = {8{moved_clear_q}} & req_cost;
 +
    // status sample
    assign status_index = access_address_q[2:0];
  
-@@ -149,6 +158,7 @@ module sched_regs_core #(
+@@ -149,6 +169,7 @@ module sched_regs_core #(
          4'd8:    status_word = {dropped_desc, dropped_cpl};
          4'd9:    status_word = owner_status;
          4'd10:   status_word = 32'(phase);
@@ -416,7 +434,7 @@ index 91e00bb..828cbae 100644
          default: status_word = 32'd0;
        endcase
      end
-@@ -163,7 +173,7 @@ module sched_regs_core #(
+@@ -163,7 +184,7 @@ module sched_regs_core #(
  
    always_ff @(posedge clk) begin
      if (req_edge) begin
@@ -615,7 +633,7 @@ index c01169c..47ccf60 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..e9d9703 100644
+index 9aad52c..d70e5b1 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -465,6 +465,11 @@
@@ -777,7 +795,7 @@ index 9aad52c..e9d9703 100644
 +  endtask
 +
 +  // a clearing write timed from the clocks to act in the cycle of the move plus the offset
-+  // the request rises at the third fabric edge from here, and the clear acts two core edges after the first that sees it
++  // the request rises at the third fabric edge from here, and the clear acts three core edges after the first that sees it
 +  // a request edge that falls on a core edge is avoided, since which of the two goes first is up to the simulator
 +  task automatic clear_at_move(int rail, int offset, logic [7:0] mask);
 +    longint period_ps = longint'(period_ns * 1000.0);
@@ -791,7 +809,7 @@ index 9aad52c..e9d9703 100644
 +      now_ns = $realtime;
 +      request_ps = longint'(now_ns * 1000.0) + 3 * longint'(FABRIC_NS * 1000.0);
 +    end while ((request_ps - period_ps / 2) % period_ps == 0);
-+    clear_cycle = first_edge_after(request_ps) + 2;
++    clear_cycle = first_edge_after(request_ps) + 3;
 +    move_cycle = clear_cycle + offset;
 +    credit_cycle = move_cycle - model.flag_delay - model.credit_delay;
 +    if (credit_cycle <= cycle + 1) fail($sformatf("the credit for a move in cycle %0d is due before the bench can send it", move_cycle));
