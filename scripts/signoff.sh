@@ -37,6 +37,17 @@ for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad f
     step "$target" make "$target"
 done
 
+# the two functional ECOs, each on its own copy of the base layout, and the hand-off views of all three revisions
+for eco in eco1 eco2; do
+    step "$eco" make "$eco"
+    step "equivalence-$eco" make "equiv-$eco"
+    step "scan-shift-$eco" make "scan-shift-$eco"
+    step "signoff-$eco" bash -c 'signoff run signoff/kahala_sched_eco.toml -D variant='"$eco"' -j "${SIGNOFF_CORES:-4}" \
+        ${SIGNOFF_RECORD:+--record} > build/logs/signoff_'"$eco"'.log 2>&1; status=$?
+        tail -n 60 build/logs/signoff_'"$eco"'.log; [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/logs/signoff_'"$eco"'.log'
+done
+step handoff make handoff
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
