@@ -899,17 +899,16 @@ proc beside {net inst} {
     return $net
 }
 
-# a net with a register's true value: an inverter that the base already hangs on QN, or a new one
+# a register's true value from an inverter of its own beside it, one for each register, since the base's
+# inverters on QN drive paths of their own that an added load slows
+set true_nets {}
 proc true_net {flop} {
-    set complement [[$flop findITerm QN] getNet]
-    foreach iterm [$complement getITerms] {
-        set inst [$iterm getInst]
-        if {[string match INV* [[$inst getMaster] getName]] && [$iterm getMTerm] ne "NULL" \
-            && [[$iterm getMTerm] getName] eq "A"} {
-            return [[$inst findITerm Y] getNet]
-        }
+    global true_nets
+    if {![dict exists $true_nets [$flop getName]]} {
+        dict set true_nets [$flop getName] [beside [gate INVx2_ASAP7_75t_R [module_of [$flop getName]] \
+            A [[$flop findITerm QN] getNet]] $flop]
     }
-    gate INVx1_ASAP7_75t_R [module_of [$flop getName]] A $complement
+    dict get $true_nets [$flop getName]
 }
 
 # the not-reset of a domain, rebuilt from its synchronizer: scan mode takes the pin, as the RTL does
@@ -969,6 +968,50 @@ proc fanout_endpoints {iterm} {
         }
     }
     dict keys $endpoints
+}
+
+# the loads of a register's repeater tree, split by the registers that they reach: a load whose endpoints all
+# match the patterns takes the new signal, one that reaches none of them keeps the register, and a repeater
+# whose loads differ is opened. A whole subtree moves at its root, so no repeater is left without a load.
+proc load_need {iterm patterns} {
+    global added patch_spares
+    set inst [$iterm getInst]
+    if {[dict exists $added [$inst getName]] || [dict exists $patch_spares [$inst getName]]} { return keep }
+    if {[[$iterm getMTerm] getName] eq "SI"} { return keep }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set needs {}
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isOutputSignal]} { dict set needs [load_need $load $patterns] 1 }
+        }
+        if {[dict size $needs] == 1} { return [dict keys $needs] }
+        return both
+    }
+    set matched 0
+    set endpoints [fanout_endpoints $iterm]
+    foreach endpoint $endpoints {
+        foreach pattern $patterns {
+            if {[string match $pattern $endpoint]} { incr matched; break }
+        }
+    }
+    if {$matched == 0} { return keep }
+    if {$matched < [llength $endpoints]} { error "[$inst getName] reaches both kinds of register: $endpoints" }
+    return move
+}
+
+proc redirect_loads {net complement patterns new_true new_complement} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        switch [load_need $iterm $patterns] {
+            keep {}
+            move { connect_pin $iterm [expr {$complement ? $new_complement : $new_true}] }
+            both {
+                set inst [$iterm getInst]
+                redirect_loads [[$inst findITerm Y] getNet] \
+                    [expr {[string match INV* [[$inst getMaster] getName]] ? !$complement : $complement}] \
+                    $patterns $new_true $new_complement
+            }
+        }
+    }
 }
 
 # a register that the patched RTL adds: a spare flop of its unit renamed, or a new one
@@ -1246,7 +1289,10 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set names [snapshot]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+# the patch repairs to a margin, since its estimates before routing read up to 30 ps better than the routed
+# layout in the trials
+set eco_setup_margin 25
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 set setup_cells [added_since $names]
 set names [snapshot]
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
