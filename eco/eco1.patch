@@ -12,14 +12,14 @@ index 4e3c50d..d514d8e 100644
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fa769eb..919c00e 100644
+index fa769eb..0b5992d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -229,6 +229,9 @@ Rail engine rules
  -----------------
  
  * The rail engine returns its whole credit pool after each rising edge of ``rail_link_up``.
-+* For each descriptor that it accepts, the rail engine returns ``cost + 1`` credits, the chunk's credits and one header credit, in one or more credit returns (255 at a cost of 255).
++* For each descriptor that it accepts, the rail engine returns ``cost + 1`` credits, the chunk's credits and one header credit, in one or more credit returns.
 +  A revision whose ID reads version 1 or 3 takes ``cost`` credits a chunk, so the rail engine chooses its rule from the ID register.
 +* Each pool must be at least ``cost + 1`` credits, because a rail whose credit never covers one chunk holds every phase in which it has a chunk to issue.
  * After ``rail_link_up`` falls it sends no credit return or completion for a descriptor that it accepted before the fall.
@@ -41,12 +41,21 @@ index fa769eb..919c00e 100644
       - RW
       - 4
 -     - ``[7:0]`` credits per chunk
-+     - ``[7:0]`` credits per chunk, not counting the header credit that every chunk adds. A chunk takes at most 255 credits, so a cost of 255 takes no header credit.
++     - ``[7:0]`` credits per chunk, not counting the header credit that every chunk adds. A chunk takes at most 255 credits, so a START with a cost of 255 ends with ERROR.
     * - 0x010
       - THRESHOLD
       - fabric
+@@ -364,6 +367,8 @@ Responses
+      - ERROR, and the access has no effect after the core reset
+    * - START outside IDLE and DONE
+      - ERROR, nothing changes
++   * - START with CHUNK_COST 255
++     - ERROR, nothing changes
+    * - anything else
+      - OKAY
+ 
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 0ae87e4..48b292b 100644
+index 0ae87e4..7ac5390 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -31,7 +31,7 @@ Parameters and terms
@@ -54,7 +63,7 @@ index 0ae87e4..48b292b 100644
     * - cost
       - 0 to 255, default 4
 -     - credits that one chunk costs, from the CHUNK_COST register at start
-+     - credits of one chunk, from the CHUNK_COST register at start, to which every chunk adds one header credit, up to 255 in all
++     - credits of one chunk, from the CHUNK_COST register at start, to which every chunk adds one header credit; a START with 255 is refused
  
  A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
  Each destination has a queue of eight slots.
@@ -67,7 +76,7 @@ index 0ae87e4..48b292b 100644
  * a count of unreserved tags (128 after reset), reserved at the advance and returned when a tag is freed;
  * a count of unreserved output-buffer entries (four after reset), reserved at the advance and returned when the rail's descriptor is accepted.
  
-@@ -153,19 +153,21 @@ The phase advances in a cycle when all of the following hold:
+@@ -153,19 +153,22 @@ The phase advances in a cycle when all of the following hold:
  
  * the state is RUN or DRAIN, and at least one descriptor is present in some bank;
  * at least four cycles have passed since the last advance (advances in cycles ``A`` and ``A + 4`` are allowed);
@@ -88,11 +97,12 @@ index 0ae87e4..48b292b 100644
 +For each chunk issued, the sequencer debits ``cost + 1`` from the rail's credit counter and reserves one tag and one buffer entry, so a chunk in flight always finds them.
  A credit return in the same cycle as a debit is added in the same cycle.
  Credit counters are 16 bits and saturate at 65,535.
-+The register block hands ``cost + 1`` to the sequencer at START, in the same 8 bits, so the compares and the debit keep their widths, and a cost of 255 takes 255 credits a chunk, header credit included.
++The register block hands ``cost + 1`` to the sequencer at START, in the same 8 bits, so the compares and the debit keep their widths.
++A chunk with its header credit must fit those 8 bits, so a START with a cost of 255 ends with ERROR and starts nothing.
  
  The phase number is advanced modulo D, and every bank's local index with it.
  
-@@ -220,6 +222,11 @@ Credits and completions
+@@ -220,6 +223,11 @@ Credits and completions
  Credit and completion inputs are registered beside their pins on clock leaves that are never gated.
  A credit return adds ``rail_credit_count`` of that rail (0 to 15) to its credit counter.
  
@@ -105,16 +115,16 @@ index 0ae87e4..48b292b 100644
  A completion whose tag is outstanding on that rail, and not already done, sets the tag's bit in the rail's 128-bit done vector.
  A completion for a tag that is not outstanding, or whose bit is already set, is dropped and counted in DROPPED.
 diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
-index 383d076..c5e7634 100644
+index 383d076..966ded8 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
 @@ -275,8 +275,13 @@ package kahala_sched_model_pkg;
        return queue[d].size() > 0 && queue[d][0].present <= t;
      endfunction
  
-+    // a chunk costs its credits and one header credit, up to 255 in all
++    // a chunk costs its credits and one header credit
 +    function int chunk_credits();
-+      return cost == 255 ? 255 : cost + 1;
++      return cost + 1;
 +    endfunction
 +
      function bit has_room(int r, int chunks);
@@ -164,28 +174,37 @@ index 037c2ad..4d55417 100644
    logic        fabric_gclk;
    logic        fabric_active;
 diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
-index 91e00bb..1aeaa86 100644
+index 91e00bb..f3ff7c9 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -50,6 +50,7 @@ module sched_regs_core #(
+@@ -50,6 +50,8 @@ module sched_regs_core #(
    logic        startable;
    logic        clearing;
    logic        accept_start;
++  logic        cost_fits;
 +  logic [7:0]  chunk_credits;
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -88,6 +89,9 @@ module sched_regs_core #(
+@@ -83,11 +85,16 @@ module sched_regs_core #(
+   // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
+   assign startable    = xchg_state == IDLE || xchg_state == DONE;
+   assign clearing     = xchg_state == CLEAR;
+-  assign accept_start = req_edge && req_start && startable;
++  // a chunk takes at most 255 credits with its header credit, in the 8-bit counts, so START refuses a cost of 255
++  assign cost_fits    = req_cost != 8'hff;
++  assign accept_start = req_edge && req_start && startable && cost_fits;
+   assign ledger_go    = req_edge && req_ledger && !clearing;
    assign quick_answer = req_start || (req_ledger && clearing);
  
    // start and settings
-+  // the cost goes to the sequencer with the chunk's header credit, held at 255 since its counts are 8 bits wide
-+  assign chunk_credits = req_cost == 8'hff ? 8'hff : req_cost + 8'd1;
++  // the cost goes to the sequencer with the chunk's header credit
++  assign chunk_credits = req_cost + 8'd1;
 +
    always_ff @(posedge clk) begin
      if (rst) begin
        start         <= 1'b0;
-@@ -99,7 +103,7 @@ module sched_regs_core #(
+@@ -99,7 +106,7 @@ module sched_regs_core #(
        start <= accept_start;
        if (accept_start) begin
          set_rank      <= req_rank;
@@ -194,8 +213,17 @@ index 91e00bb..1aeaa86 100644
          set_threshold <= req_threshold;
          set_rebalance <= req_rebalance;
        end
+@@ -163,7 +170,7 @@ module sched_regs_core #(
+ 
+   always_ff @(posedge clk) begin
+     if (req_edge) begin
+-      response_error <= req_start && !startable;
++      response_error <= req_start && !(startable && cost_fits);
+     end
+   end
+ 
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..b5bba1c 100644
+index 8af8472..8e0c205 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -28,6 +28,9 @@ module kahala_sched_tb;
@@ -222,7 +250,7 @@ index 8af8472..b5bba1c 100644
  
 +  // credits that the rail engine returns for one chunk, header credit included
 +  function automatic int header_credits(int cost);
-+    return cost == 255 ? 255 : cost + 1;
++    return cost + 1;
 +  endfunction
 +
    function automatic int rand_below(int n);
@@ -262,7 +290,7 @@ index c01169c..5b82bce 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..33c5a91 100644
+index 9aad52c..2a7de2c 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -336,7 +364,7 @@ index 9aad52c..33c5a91 100644
      expect_write(REG_START, 0, 0, "START with bit 0 clear");
      expect_read(REG_STATUS, 0, "STATUS after a START write with bit 0 clear");
      foreach (ro_addr[k]) begin
-@@ -801,6 +808,208 @@
+@@ -801,6 +808,213 @@
      report_latency();
    endtask
  
@@ -520,14 +548,19 @@ index 9aad52c..33c5a91 100644
 +    header_rule(1 + rand_below(100));
 +  endtask
 +
-+  // widest cost, exact boundaries and then traffic with pools of four chunks, one of them saturated
++  // widest cost: START refuses 255, whose chunk and header credit would not fit the 8-bit counts, then exact
++  // boundaries at 254 and traffic with pools of four chunks, one of them saturated
 +  task automatic test_header_wide();
 +    int rank;
 +    precise = 1;
-+    header_rule(255);
++    rank = rand_below(ranks);
++    write_settings(rank, 255, 'h100, 0);
++    expect_write(REG_START, 1, 1, "START at a cost of 255");
++    expect_read(REG_STATUS, model.status_word(), "STATUS after START at a cost of 255");
++    header_rule(254);
 +    engines_default();
 +    for (int r = 0; r < 8; r++) begin
-+      engine_pool[r] = 4 * 256;
++      engine_pool[r] = 4 * 255;
 +      engine_credit_jitter[r] = 40;
 +    end
 +    engine_pool[5] = 65535;
@@ -535,7 +568,7 @@ index 9aad52c..33c5a91 100644
 +    regrant_pools();
 +    wait_quiet(20000);
 +    rank = rand_below(ranks);
-+    start_exchange(rank, 255, 'h100, 0);
++    start_exchange(rank, 254, 'h100, 0);
 +    post_schedule(rank, 2 * dests_per_bank, 1);
 +    wait_done();
 +    check_exchange(2);
@@ -545,7 +578,7 @@ index 9aad52c..33c5a91 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -846,6 +1055,8 @@
+@@ -846,6 +1060,8 @@
      wait (tests_go);
      if (test == "move_pool") begin
        test_move_pool();
@@ -554,7 +587,7 @@ index 9aad52c..33c5a91 100644
        finish();
      end
    end
-@@ -886,6 +1097,7 @@
+@@ -886,6 +1102,7 @@
      wait (tests_go);
      if (test == "errors") begin
        test_errors();

@@ -3,8 +3,8 @@
 # moves by one credit a chunk without a change of its own
 
 # cost at START
-# set_cost = held_cost + 1, held at 255 since the counts behind it are 8 bits wide. The held cost crosses from the
-# fabric within one core cycle, with no clock latency, so the adder takes nothing from a core path.
+# set_cost = held_cost + 1. The held cost crosses from the fabric within one core cycle, with no clock latency,
+# so the adder takes nothing from a core path.
 set load_pins {}
 set cost {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -36,17 +36,35 @@ lappend carry $low
 lappend carry [gate AND2x2_ASAP7_75t_R $unit A $low B $s4]
 lappend carry [gate AND3x1_ASAP7_75t_R $unit A $low B $s4 C $s5]
 lappend carry [gate AND4x1_ASAP7_75t_R $unit A $low B $s4 C $s5 D $s6]
-set not_full [gate NAND2x1_ASAP7_75t_R $unit A [lindex $carry 7] B $s7]
-
-for {set bit 0} {$bit < 8} {incr bit} {
-    if {$bit == 0} {
-        set toggle $not_full
-    } else {
-        set toggle [gate AND2x2_ASAP7_75t_R $unit A [lindex $carry $bit] B $not_full]
-    }
-    set sum [gate XOR2x1_ASAP7_75t_R $unit A [lindex $cost $bit] B $toggle]
-    connect_pin [lindex $load_pins $bit] $sum
+connect_pin [lindex $load_pins 0] [gate INVx1_ASAP7_75t_R $unit A $s0]
+for {set bit 1} {$bit < 8} {incr bit} {
+    connect_pin [lindex $load_pins $bit] [gate XOR2x1_ASAP7_75t_R $unit A [lindex $cost $bit] B [lindex $carry $bit]]
 }
+
+# cost 255 refused
+# a START with a cost of 255 is not accepted and ends with ERROR: the accept path reads the held kind as START
+# only below that cost, and the error takes the case on its own
+set held_start [find_inst {u_regs.held_start$_DFFE_PP_}]
+set start_complement [[$held_start findITerm QN] getNet]
+set cost_complements {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend cost_complements [[[find_inst "u_regs.held_cost\\\[$bit\\\]\$_DFFE_PP_"] findITerm QN] getNet]
+}
+set below_full [gate OR2x2_ASAP7_75t_R $unit \
+    A [gate OR4x1_ASAP7_75t_R $unit A [lindex $cost_complements 0] B [lindex $cost_complements 1] \
+        C [lindex $cost_complements 2] D [lindex $cost_complements 3]] \
+    B [gate OR4x1_ASAP7_75t_R $unit A [lindex $cost_complements 4] B [lindex $cost_complements 5] \
+        C [lindex $cost_complements 6] D [lindex $cost_complements 7]]]
+set full [gate INVx1_ASAP7_75t_R $unit A $below_full]
+set start_fits [gate NOR2x1_ASAP7_75t_R $unit A $start_complement B $full]
+set no_start_fits [gate OR2x2_ASAP7_75t_R $unit A $start_complement B $full]
+redirect_loads $start_complement 1 {u_regs.u_core.start* u_regs.u_core.set_*} $start_fits $no_start_fits
+
+set error_register [find_inst {u_regs.u_core.response_error$_DFFE_PP_}]
+connect_pin [$error_register findITerm D] [beside [gate OR2x2_ASAP7_75t_R $unit \
+    A [[$error_register findITerm D] getNet] \
+    B [gate NOR2x1_ASAP7_75t_R $unit A $start_complement B $below_full]] $error_register]
+lappend eco_endpoints "[$error_register getName]/D"
 
 # identification
 # version 2 in ID[15:8]: a read of word 0 clears read data bit 8 and sets bit 9
