@@ -47,63 +47,15 @@ dict for {bit net} $decoded {
 
 # start against MOVED
 # the fabric's quick answer to START, the core's start and its error read the held kind as START only where
-# address bit 3 is clear. The held kind's own hold path, the status step and the answer keep it as it is.
+# address bit 3 is clear, while the held kind's own hold path, the status step and the answer keep it as it is
 set held_start [find_inst {u_regs.held_start$_DFFE_PP_}]
 set held_bit_three [find_inst {u_regs.held_address\[3\]$_DFFE_PP_}]
 set start_complement [[$held_start findITerm QN] getNet]
 set bit_three [true_net $held_bit_three]
 set not_start_write [gate OR2x2_ASAP7_75t_R $unit A $bit_three B $start_complement]
 set start_write [gate NOR2x1_ASAP7_75t_R $unit A $bit_three B $start_complement]
-set kind_kept {u_regs.held_start* u_regs.u_core.status_step_q* u_regs.u_core.respond_q*}
-
-proc kept_endpoints {endpoints patterns} {
-    set kept 0
-    foreach endpoint $endpoints {
-        foreach pattern $patterns {
-            if {[string match $pattern $endpoint]} { incr kept; break }
-        }
-    }
-    return $kept
-}
-
-# what a load of the held kind's tree needs: keep, move, or, for a repeater whose loads differ, both
-proc kind_need {iterm} {
-    global added patch_spares kind_kept
-    set inst [$iterm getInst]
-    if {[dict exists $added [$inst getName]] || [dict exists $patch_spares [$inst getName]]} { return keep }
-    if {[[$iterm getMTerm] getName] eq "SI"} { return keep }
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set needs {}
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-            if {![$load isOutputSignal]} { dict set needs [kind_need $load] 1 }
-        }
-        if {[dict size $needs] == 1} { return [dict keys $needs] }
-        return both
-    }
-    set endpoints [fanout_endpoints $iterm]
-    set kept [kept_endpoints $endpoints $kind_kept]
-    if {$kept == [llength $endpoints]} { return keep }
-    if {$kept} { error "[$inst getName] serves both the held kind and START alone" }
-    return move
-}
-
-# a whole subtree that needs START alone moves at its root, so no repeater is left without a load
-proc move_kind_loads {net complement} {
-    global start_write not_start_write
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        switch [kind_need $iterm] {
-            keep {}
-            move { connect_pin $iterm [expr {$complement ? $not_start_write : $start_write}] }
-            both {
-                set inst [$iterm getInst]
-                move_kind_loads [[$inst findITerm Y] getNet] \
-                    [expr {[string match INV* [[$inst getMaster] getName]] ? !$complement : $complement}]
-            }
-        }
-    }
-}
-move_kind_loads $start_complement 1
+redirect_loads $start_complement 1 {u_regs.u_core.start* u_regs.u_core.set_* u_regs.u_core.response_error* \
+    u_regs.ahb_hreadyout* u_regs.ahb_hresp* u_regs.arm_q* u_regs.req_q*} $start_write $not_start_write
 set held_write [gate INVx1_ASAP7_75t_R $unit A $start_complement]
 
 # clear mask
