@@ -443,10 +443,11 @@ equiv-$(1): private DESIGN_JSON = $(BUILD_ROOT)/$(1)/design.json
 equiv-$(1): private RTL_FILES = $$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("$(BUILD_ROOT)/$(1)/design.json"))["files"]))')
 ifneq ($(wildcard eco/$(1).tcl),)
-# written edits keep the base's netlist around them, so the base's synthesis hints lead the proof against the
-# patched RTL
-equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v
-	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/final,$$<,$(BUILD)/synth/hints,scan_out,scan_en=0)
+# written edits keep the base's netlist around them, and synthesis of the patched RTL keeps the base's cells
+# away from the change, so the patched synthesis's hints lead the proof from the patched RTL to the routed
+# netlist (the base's hints fail at every changed point)
+equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth/$(TOP).v
+	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/final,$$<,$(BUILD_ROOT)/$(1)/synth/hints,scan_out,scan_en=0)
 	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
 else
 # the routed netlist against the patched RTL, in two proofs: the RTL against its synthesis, and that netlist
@@ -494,6 +495,7 @@ define handoff_rules
 handoff-$(1): $(2)/final/$(TOP).gds $(2)/final/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(2)/final/$(TOP)_$(corner).lib)
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/final/$(TOP).gds $(2)/final/$(TOP).lef $(2)/final/$(TOP).v $(2)/final/$(TOP)_func.sdc $(2)/final/$(TOP)_shift.sdc \
+		$(2)/scan_chains.rpt \
 		$(foreach corner,$(VIEW_CORNERS),$(2)/final/$(TOP)_$(corner).lib) $(HANDOFF)/$(1)/
 	$(foreach corner,$(VIEW_CORNERS),cp $(2)/final/$(TOP)_$(if $(filter typical,$(corner)),slow,$(corner)).spef $(HANDOFF)/$(1)/$(TOP)_$(corner).spef;)
 	ls -l $(HANDOFF)/$(1)

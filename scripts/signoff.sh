@@ -42,7 +42,7 @@ for eco in eco1 eco2; do
     step "$eco" make "$eco"
     step "equivalence-$eco" make "equiv-$eco"
     step "scan-shift-$eco" make "scan-shift-$eco"
-    step "signoff-$eco" bash -c 'signoff run signoff/kahala_sched_eco.toml -D variant='"$eco"' -j "${SIGNOFF_CORES:-4}" \
+    step "signoff-$eco" bash -c 'signoff run signoff/kahala_sched_'"$eco"'.toml -j "${SIGNOFF_CORES:-4}" \
         ${SIGNOFF_RECORD:+--record} > build/logs/signoff_'"$eco"'.log 2>&1; status=$?
         tail -n 60 build/logs/signoff_'"$eco"'.log; [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/logs/signoff_'"$eco"'.log'
 done

@@ -1,11 +1,6 @@
 include = "signoff/kahala_sched.limits.toml"
-name = "kahala_sched-$variant"
 design = "build/$variant/design.json"
 patience = 3
-
-# the header credit is eco1, the moved flags eco2 (-D variant=eco2)
-[vars]
-variant = "eco1"
 
 [files]
 synth = "build/$variant/synth/kahala_sched.v"
@@ -37,21 +32,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
-
-# the patch starts from the routed base and keeps its tree, pins and outline, and the places of every cell
-# that it does not change
-[frozen]
-start = "build/kahala_sched/final/kahala_sched.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*", "u_regs.held_cost*", "u_sequencer.u_rebalancer.moved_flags_q*"]
-reason = "a spare cell that the patch takes is rewired, and sized or renamed where it serves a new register. In eco2 the eight flags are new sinks of the sequencer's gate, and held_cost leaves the launch's clock gate for the leaf above it, because it also loads the clear mask in a MOVED write's data phase"
-
-# the patch's own size, against the 1% of the base's logic, clock and repair instances that the statement of
-# work allows (113,531 in the base)
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 1135
 
 # crossings
 # resets reach only their own synchronizer in functional mode; scan mode bypasses it from the pin
