@@ -193,3 +193,56 @@ Rows marked "holds" are cases that were worked through and found correct.
      - none
      - none needed
      - ``moved_flags`` of the second ECO
+
+Fourth review
+=============
+
+Both ECOs were then rewritten as edits of the routed base (``eco/eco1.tcl`` and ``eco/eco2.tcl``), and the first ECO's rule changed to hand the sequencer ``cost + 1`` at START.
+A reviewer who saw only the statement of work, the plan, the interface, the two patches and the two edit scripts worked the cases below through them.
+Rows E2 and E3 above describe the first form of the first ECO and are replaced by F2 and F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - In the first ECO a cost of 255 was held at 255 when the header credit was added, so a rail with 255 credits advanced and was debited to zero, one credit short of the statement of work's cost plus one header credit, and a pool of 511 released two chunks where 512 are needed. Model and bench shared the rule, so no run could see it.
+     - medium
+     - A START with a cost of 255 ends with ERROR and starts nothing, since a chunk with its header credit must fit the 8-bit counts. The interface gives the case with the other START errors.
+     - ``errors`` of the first ECO: START at cost 255 refused, then the exact boundaries and traffic at 254
+   * - F2
+     - The header credit adds an increment before every compare and debit of the credit counters.
+     - low
+     - The increment sits on the crossing from ``held_cost`` to ``set_cost``, bounded to one core cycle, so no core path changes.
+     - the ECO stage's slack on the changed endpoints; sign-off ``slack`` of the first ECO
+   * - F3
+     - holds: with ``cost_q`` = ``cost + 1`` the compares ``credit >= cost_q`` and ``credit >= 2 cost_q`` and the debits of ``cost_q`` and ``2 cost_q`` are the rule of the plan for one and two chunks, up to 255 and 510.
+     - none
+     - none needed
+     - ``move_pool`` and ``errors`` of the first ECO
+   * - F4
+     - The model sets a moved flag in the cycle of the advance that decides the move, while the RTL sets it at the end of the second cycle after, and MOVED reads are compared with the model's flags regardless of time. A read whose request edge falls in that gap would fail on a correct design, and no run times a read against a move.
+     - low
+     - Open: the model's MOVED word should follow the flag's own cycle, and a run should time reads one cycle before, in and after a move, as ``clear_at_move`` does for clears.
+     - not covered yet
+   * - F5
+     - In the second ECO ``held_cost`` leaves ``clockgate$_611``, which then drives nothing.
+     - low
+     - The gate stays in place with no load, so the clock tree of the base is unchanged, and the second ECO's ``[frozen]`` table lists it.
+     - sign-off ``frozen`` of the second ECO
+   * - F6
+     - The second ECO lengthens two scan chains (the clear register after ``req_seen_q``, four flags after ``moved_q``), while the integration notes point to the base's chain report only.
+     - low
+     - ``make handoff`` copies each revision's chain report into its folder, and the integration notes name it.
+     - the scan shift check of each revision, which reads that report
+   * - F7
+     - holds: the edit scripts as reviewed, before the fix of F1, give the patched RTL's next state at every register that the reviewer compared (all 256 ``held_cost`` values into ``set_cost``, the ID bits under fabric reset and scan mode, 953 registers of the register block and sequencer over biased random vectors, the split of the held kind's loads, the held cost's priority over a launch, the widened gate enable, the flags' set, clear and reset order).
+     - none
+     - none needed
+     - the equivalence proof of each revision
+

@@ -55,7 +55,7 @@ Clocks, resets and test
 The block's own trees start at the west pins, so the next level balances to the insertion delays that the timing models carry.
 Both resets are asserted and released asynchronously at the pins and synchronized inside the block; their minimum lengths are given in the specification's reset section.
 In shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the sixteen chains invert at every stage.
-``build/kahala_sched/scan_chains.rpt`` gives the length of each chain.
+Each revision's folder from ``make handoff`` holds ``scan_chains.rpt`` with the length and ends of each chain; the second ECO lengthens two chains by one and four flops.
 
 Revisions
 =========
@@ -76,9 +76,9 @@ The functional ECOs change logic inside the sequencer and the register block onl
      - signed off as the README states
    * - ``eco1``
      - 2
-     - each chunk debits the chunk cost plus one header credit, and the rail engine returns both
+     - each chunk debits the chunk cost plus one header credit, and the rail engine returns both; a START with a cost of 255 ends with ERROR
      - not signed off; listed in ``signoff/pending``
    * - ``eco2``
      - 3
-     - the MOVED register at 0x030, eight sticky flags cleared by writing 1
+     - the MOVED register at 0x030, eight sticky flags cleared by writing 1, one core cycle after the request edge
      - not signed off; listed in ``signoff/pending``
