@@ -383,7 +383,7 @@ ECO_SOURCES := $(shell find rtl model tb macros doc constraints -type f) design.
 $(BUILD)/final.odb: $(FINAL)/$(TOP).def ;
 
 define eco_rules
-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).gds
+$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).gds $(BUILD_ROOT)/$(1)/synth/$(TOP).v
 
 $(BUILD_ROOT)/$(1)/stamps/%.sha: $(BUILD_ROOT)/$(1)/% FORCE
 	@mkdir -p $$(dir $$@)
@@ -419,9 +419,9 @@ $(BUILD_ROOT)/$(1)/synth/$(TOP).v: $(BUILD_ROOT)/$(1)/synth/rtl.f $(call source_
 # the patch stage writes the routed database that the final stage reads
 $(BUILD_ROOT)/$(1)/routed.odb: private BUILD = $(BUILD_ROOT)/$(1)
 $(BUILD_ROOT)/$(1)/routed.odb: private NUM_THREADS = $(ROUTE_THREADS)
-$(BUILD_ROOT)/$(1)/routed.odb: $(call output_stamp,final.odb) $(BUILD_ROOT)/$(1)/stamps/synth/$(TOP).v.sha \
-		$(call source_stamps,flow/eco.tcl $(wildcard eco/$(1).tcl) $(LATE_COMMON) $(FUNC_SDC)) | $(BUILD_ROOT)/$(1)/logs
-	BASE_DIR=$(BUILD_ROOT)/$(TOP) $(if $(wildcard eco/$(1).tcl),ECO_EDITS=eco/$(1).tcl) $$(call layout_stage,eco)
+$(BUILD_ROOT)/$(1)/routed.odb: $(call output_stamp,final.odb) \
+		$(call source_stamps,flow/eco.tcl eco/$(1).tcl $(LATE_COMMON) $(FUNC_SDC)) | $(BUILD_ROOT)/$(1)/logs
+	BASE_DIR=$(BUILD_ROOT)/$(TOP) ECO_EDITS=eco/$(1).tcl $$(call layout_stage,eco)
 
 $(BUILD_ROOT)/$(1)/final/$(TOP).def: private BUILD = $(BUILD_ROOT)/$(1)
 $(BUILD_ROOT)/$(1)/final/$(TOP).def: $(BUILD_ROOT)/$(1)/stamps/routed.odb.sha \
@@ -442,26 +442,12 @@ $(BUILD_ROOT)/$(1)/equiv/final_functional.v: $(BUILD_ROOT)/$(1)/final/$(TOP).def
 equiv-$(1): private DESIGN_JSON = $(BUILD_ROOT)/$(1)/design.json
 equiv-$(1): private RTL_FILES = $$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("$(BUILD_ROOT)/$(1)/design.json"))["files"]))')
-ifneq ($(wildcard eco/$(1).tcl),)
 # written edits keep the base's netlist around them, and synthesis of the patched RTL keeps the base's cells
 # away from the change, so the patched synthesis's hints lead the proof from the patched RTL to the routed
 # netlist (the base's hints fail at every changed point)
 equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth/$(TOP).v
 	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/final,$$<,$(BUILD_ROOT)/$(1)/synth/hints,scan_out,scan_en=0)
 	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
-else
-# the routed netlist against the patched RTL, in two proofs: the RTL against its synthesis, and that netlist
-# against the routed one. The routed netlist is the base's outside the copied cones, so the synthesis hints
-# do not fit it.
-equiv-$(1): $(BUILD_ROOT)/$(1)/equiv/final_functional.v $(BUILD_ROOT)/$(1)/synth/$(TOP).v scripts/drop_outputs.py
-	$$(call equiv_job,$(BUILD_ROOT)/$(1)/equiv/synth,$(BUILD_ROOT)/$(1)/synth/$(TOP).v,$(BUILD_ROOT)/$(1)/synth/hints)
-	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/synth)
-	python3 scripts/drop_outputs.py $(BUILD_ROOT)/$(1)/synth/$(TOP).v --port scan_out \
-		--output $(BUILD_ROOT)/$(1)/equiv/synth_functional.v
-	$$(call netlist_job,$(BUILD_ROOT)/$(1)/equiv/final,$(BUILD_ROOT)/$(1)/equiv/synth_functional.v,$$<,\
-		$(BUILD_ROOT)/$(1)/equiv/synth/in/ref.v.boxes,scan_en=0)
-	$$(call prove_equal,$(BUILD_ROOT)/$(1)/equiv/final)
-endif
 
 # the chains as the patch stage left them
 scan-shift-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).v $(CHECKS)/cells.f

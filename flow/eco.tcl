@@ -21,90 +21,13 @@ set block [ord::get_db_block]
 set lines [list "base" {*}[timing_lines]]
 
 # start state
+# the 1% allowance counts logic, clock and repair cells, as the final stage does, so taps and fill are left out
 set base_places {}
+set base_logic 0
 foreach inst [$block getInsts] {
     dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
         [$inst isDoNotTouch]]
-}
-
-# netlists
-# both are flat and come from the same synthesis, so register, macro and port names match, while gates and nets
-# differ even where the logic is the same
-proc master_outputs {master_name} {
-    global output_pins
-    if {![info exists output_pins($master_name)]} {
-        set master [[ord::get_db] findMaster $master_name]
-        if {$master eq "NULL"} { error "no LEF view of $master_name" }
-        set pins {}
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "OUTPUT"} { lappend pins [$mterm getName] }
-        }
-        set output_pins($master_name) $pins
-    }
-    return $output_pins($master_name)
-}
-
-proc net_names {expression} {
-    set expression [string trim $expression]
-    if {[string index $expression 0] ne "\{"} {
-        return [list [string trim $expression]]
-    }
-    set names {}
-    foreach item [split [string range $expression 1 end-1] ,] {
-        lappend names [string trim $item]
-    }
-    return $names
-}
-
-proc read_netlist {side file} {
-    upvar #0 ${side}_master master ${side}_pins pins ${side}_driver driver ${side}_outputs outputs
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set outputs {}
-    foreach {all direction range name} [regexp -all -inline -line {^\s+(input|output)\s+(\[\d+:\d+\])?\s*(\S+);} $text] {
-        if {$direction ne "output"} continue
-        if {$range eq ""} {
-            lappend outputs $name
-        } else {
-            regexp {\[(\d+):(\d+)\]} $range -> high low
-            for {set bit $low} {$bit <= $high} {incr bit} { lappend outputs "$name\[$bit\]" }
-        }
-    }
-    foreach {all cell name body} [regexp -all -inline {\n  (\S+) (\\\S+|\S+)\s+\(([^;]*)\n  \);} $text] {
-        set master($name) $cell
-        set connections {}
-        set outs [master_outputs $cell]
-        foreach {all pin expression} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
-            set nets [net_names $expression]
-            if {[llength $nets] == 1} {
-                set bits [list $pin [lindex $nets 0]]
-            } else {
-                set bits {}
-                set index [llength $nets]
-                foreach net $nets { lappend bits "$pin\[[incr index -1]\]" $net }
-            }
-            foreach {bit net} $bits {
-                lappend connections $bit $net
-                if {$bit in $outs || [regsub {\[\d+\]$} $bit {}] in $outs} {
-                    set driver($net) [list $name $bit]
-                }
-            }
-        }
-        set pins($name) $connections
-    }
-}
-
-proc kind_of {master_name} {
-    switch -glob -- $master_name {
-        DFF* - SDF* { return flop }
-        ICG* { return gate }
-        TIEHI* { return one }
-        TIELO* { return zero }
-        BUF* { return buffer }
-        fake* { return macro }
-        default { return logic }
-    }
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} { incr base_logic }
 }
 
 # cell function without drive strength and threshold flavour
@@ -114,318 +37,14 @@ proc family {master_name} {
     return $name
 }
 
-# the value of a net under random patterns, as a number shared by both netlists
-# registers, ports and macro outputs of the same name get the same patterns on both sides. In each word every
-# register or port field takes a bias of its own (even, mostly zeros, nearly all zeros, mostly ones or nearly
-# all ones), so that compares of wide fields come out equal often enough to be seen
-set pattern_words 192
-set all_ones 0xFFFFFFFFFFFFFFFF
-expr {srand(7)}
-
-proc random_word {} {
-    expr {(int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}
-}
-
-proc biased_word {bias} {
-    switch $bias {
-        0 { random_word }
-        1 { expr {[random_word] & [random_word] & [random_word]} }
-        2 { expr {[random_word] & [random_word] & [random_word] & [random_word] & [random_word] & [random_word]} }
-        3 { expr {[random_word] | [random_word] | [random_word]} }
-        4 { expr {[random_word] | [random_word] | [random_word] | [random_word] | [random_word] | [random_word]} }
-    }
-}
-
-proc source_words {key} {
-    global source_values field_biases pattern_words
-    if {![info exists source_values($key)]} {
-        regsub {\[\d+\](\$_\w+)?(?= |$)} $key {} field
-        set words {}
-        for {set index 0} {$index < $pattern_words} {incr index} {
-            if {![info exists field_biases($field,$index)]} {
-                set field_biases($field,$index) [expr {int(rand() * 5)}]
-            }
-            lappend words [biased_word $field_biases($field,$index)]
-        }
-        set source_values($key) $words
-    }
-    return $source_values($key)
-}
-
-proc intern {words} {
-    global value_ids value_words
-    if {![info exists value_ids($words)]} {
-        set id [array size value_ids]
-        set value_ids($words) $id
-        set value_words($id) $words
-    }
-    return $value_ids($words)
-}
-
-proc constant_words {bit} {
-    lrepeat $::pattern_words [expr {$bit ? $::all_ones : 0}]
-}
-
-# the output function of a cell from its timing view, as an expression over one word of each input
-proc cell_function {master_name pin} {
-    global functions
-    if {![info exists functions($master_name/$pin)]} {
-        set cell [sta::find_liberty_cell $master_name]
-        if {$cell eq "NULL"} { error "no timing view of $master_name" }
-        set text [[$cell find_liberty_port $pin] function]
-        if {$text in {0 1}} {
-            set body [expr {$text ? $::all_ones : 0}]
-        } else {
-            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$word(&)} body
-            set body [string map {! ~ * & + |} $body]
-        }
-        set functions($master_name/$pin) "($body) & $::all_ones"
-    }
-    return $functions($master_name/$pin)
-}
-
-proc evaluate {function inputs} {
-    set words {}
-    for {set index 0} {$index < $::pattern_words} {incr index} {
-        foreach {pin values} $inputs { set word($pin) [lindex $values $index] }
-        lappend words [expr $function]
-    }
-    return $words
-}
-
-proc signature {side net} {
-    upvar #0 ${side}_signature known ${side}_driver driver ${side}_master master ${side}_pins pins
-    global value_words
-    if {[info exists known($net)]} { return $known($net) }
-    set stack [list $net]
-    while {[llength $stack]} {
-        set current [lindex $stack end]
-        if {[info exists known($current)]} {
-            set stack [lreplace $stack[set stack {}] end end]
-            continue
-        }
-        if {$current in {1'b0 1'b1}} {
-            set known($current) [intern [constant_words [string index $current end]]]
-            continue
-        }
-        if {![info exists driver($current)]} {
-            set known($current) [intern [source_words "port [layout_name $current]"]]
-            continue
-        }
-        lassign $driver($current) inst pin
-        set kind [kind_of $master($inst)]
-        switch $kind {
-            flop - gate { set known($current) [intern [source_words "register [layout_name $inst] $pin"]]; continue }
-            macro { set known($current) [intern [source_words "macro [layout_name $inst] $pin"]]; continue }
-            one { set known($current) [intern [constant_words 1]]; continue }
-            zero { set known($current) [intern [constant_words 0]]; continue }
-        }
-        set inputs {}
-        set missing {}
-        set outs [master_outputs $master($inst)]
-        foreach {input input_net} $pins($inst) {
-            if {$input in $outs} continue
-            if {[info exists known($input_net)]} {
-                lappend inputs $input $value_words($known($input_net))
-            } else {
-                lappend missing $input_net
-            }
-        }
-        if {[llength $missing]} {
-            lappend stack {*}$missing
-            continue
-        }
-        set known($current) [intern [evaluate [cell_function $master($inst) $pin] $inputs]]
-        set stack [lreplace $stack[set stack {}] end end]
-    }
-    return $known($net)
-}
-
-# the value of a layout net under the same patterns, so that every net taken from the layout is checked
-proc layout_value {net} {
-    global layout_values value_words
-    set stack [list $net]
-    while {[llength $stack]} {
-        set current [lindex $stack end]
-        set name [$current getName]
-        if {[info exists layout_values($name)]} {
-            set stack [lreplace $stack[set stack {}] end end]
-            continue
-        }
-        set driver ""
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} {
-            set bterms [$current getBTerms]
-            set source [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "open $name"}]
-            set layout_values($name) [intern [source_words $source]]
-            continue
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$driver getMTerm] getName]
-        switch [kind_of $master] {
-            flop - gate { set layout_values($name) [intern [source_words "register [$inst getName] $pin"]]; continue }
-            macro { set layout_values($name) [intern [source_words "macro [$inst getName] $pin"]]; continue }
-            one { set layout_values($name) [intern [constant_words 1]]; continue }
-            zero { set layout_values($name) [intern [constant_words 0]]; continue }
-        }
-        set inputs {}
-        set missing {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-            set input_net [$iterm getNet]
-            if {[info exists layout_values([$input_net getName])]} {
-                lappend inputs [[$iterm getMTerm] getName] $value_words($layout_values([$input_net getName]))
-            } else {
-                lappend missing $input_net
-            }
-        }
-        if {[llength $missing]} {
-            lappend stack {*}$missing
-            continue
-        }
-        set layout_values($name) [intern [evaluate [cell_function $master $pin] $inputs]]
-        set stack [lreplace $stack[set stack {}] end end]
-    }
-    return $layout_values([$net getName])
-}
-
-proc pin_net {side inst pin} {
-    upvar #0 ${side}_pins pins
-    if {[dict exists $pins($inst) $pin]} { return [dict get $pins($inst) $pin] }
-    return ""
-}
-
-# the gates between a register and its clock port: inferred gates by their enable, the units' own by name
-proc clock_class {side inst} {
-    upvar #0 ${side}_driver driver ${side}_master master
-    set class {}
-    set net [pin_net $side $inst CLK]
-    while {[info exists driver($net)]} {
-        set gate [lindex $driver($net) 0]
-        if {[kind_of $master($gate)] ne "gate"} break
-        if {[string match {*clockgate$*} $gate]} {
-            lappend class [list enable [signature $side [pin_net $side $gate ENA]] $gate]
-        } else {
-            lappend class [list unit $gate]
-        }
-        set net [pin_net $side $gate CLK]
-    }
-    lappend class [list port $net]
-    return $class
-}
-
-proc class_key {class} {
-    lmap step $class { lrange $step 0 1 }
-}
-
 proc module_of {name} {
     if {[regexp {^(.*)\.[^.]*$} $name -> module]} { return $module }
     return ""
 }
 
-# layout names escape the brackets that synthesis writes inside escaped names
-proc layout_name {name} {
-    if {[string index $name 0] ne "\\"} { return $name }
-    string map {[ \\[ ] \\]} [string range $name 1 end]
-}
-
-# a written edit script, where the revision has one, takes the place of the netlist comparison
-set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
-set changed_registers {}
-set new_registers {}
-set reclocked_registers {}
-set changed_macro_pins {}
-set changed_outputs {}
+# the written edit script of the revision
+set edits $::env(ECO_EDITS)
 set eco_endpoints {}
-
-if {$edits eq ""} {
-    read_netlist old $base_dir/synth/$top.v
-    read_netlist new $netlist
-    puts "netlists read: [array size old_master] cells before, [array size new_master] after"
-
-    # endpoints whose signals differ
-    set changed_registers {}
-    set new_registers {}
-    set reclocked_registers {}
-    foreach inst [lsort [array names new_master]] {
-        switch [kind_of $new_master($inst)] {
-            flop {
-                if {![info exists old_master($inst)] || [kind_of $old_master($inst)] ne "flop"} {
-                    lappend new_registers $inst
-                } elseif {[class_key [clock_class new $inst]] ne [class_key [clock_class old $inst]]} {
-                    lappend reclocked_registers $inst
-                } elseif {[signature new [pin_net new $inst D]] != [signature old [pin_net old $inst D]]} {
-                    lappend changed_registers $inst
-                }
-            }
-            gate {
-                if {[string match {*clockgate$*} $inst]} continue
-                if {![info exists old_master($inst)]} { error "new unit clock gate $inst" }
-                if {[signature new [pin_net new $inst ENA]] != [signature old [pin_net old $inst ENA]]} {
-                    lappend changed_registers $inst
-                }
-            }
-        }
-    }
-    set changed_macro_pins {}
-    foreach inst [array names new_master] {
-        if {[kind_of $new_master($inst)] ne "macro"} continue
-        set outs [master_outputs $new_master($inst)]
-        foreach {pin net} $new_pins($inst) {
-            if {$pin in $outs || [regsub {\[\d+\]$} $pin {}] in $outs} continue
-            if {[signature new $net] != [signature old [pin_net old $inst $pin]]} {
-                lappend changed_macro_pins [list $inst $pin]
-            }
-        }
-    }
-    set changed_outputs {}
-    foreach port $new_outputs {
-        if {[signature new $port] != [signature old $port]} { lappend changed_outputs $port }
-    }
-    # every bit of a register field that the patterns show changed is taken as changed, since a difference that
-    # only rare patterns reach is often missed in some bits
-    proc field_of {name} {
-        regsub -all {\[\d+\]} [regsub {\$_\w+$} $name {}] {} field
-        return $field
-    }
-    set changed_fields {}
-    foreach name $changed_registers { dict set changed_fields [field_of $name] 1 }
-    foreach name [array names new_master] {
-        if {[kind_of $new_master($name)] ne "flop" || $name in $changed_registers || $name in $new_registers} continue
-        if {$name in $reclocked_registers || ![dict exists $changed_fields [field_of $name]]} continue
-        lappend changed_registers $name
-    }
-
-    set removed_registers {}
-    foreach inst [array names old_master] {
-        if {[kind_of $old_master($inst)] eq "flop" && ![info exists new_master($inst)]} { lappend removed_registers $inst }
-    }
-    if {[llength $removed_registers]} {
-        error "registers left out of the new netlist: [join [lrange $removed_registers 0 9] {, }]"
-    }
-    puts "registers changed [llength $changed_registers], new [llength $new_registers],\
-        on other clock gates [llength $reclocked_registers]; macro pins [llength $changed_macro_pins],\
-        outputs [llength $changed_outputs]"
-
-    # old nets by signature, and old gates by function and inputs, for reuse
-    foreach net [array names old_driver] {
-        lappend old_nets([signature old $net]) $net
-    }
-    foreach inst [array names old_master] {
-        if {[kind_of $old_master($inst)] ni {logic buffer}} continue
-        set outs [master_outputs $old_master($inst)]
-        set inputs {}
-        foreach {pin net} $old_pins($inst) {
-            if {$pin ni $outs} { lappend inputs $pin [layout_name $net] }
-        }
-        foreach {pin net} $old_pins($inst) {
-            if {$pin in $outs} { set old_gates([list [family $old_master($inst)] $pin $inputs]) $net }
-        }
-    }
-}
 
 # edits
 # every connection change goes through these, so that the nets to reroute and the cells to sweep are known
@@ -516,144 +135,6 @@ proc take_spare {function module} {
     return $inst
 }
 
-# the layout net that carries a signal of the new netlist, copying its driver where none does
-proc layout_net {net} {
-    global layout_nets old_nets old_gates old_driver old_master new_driver new_master new_pins block copied
-    if {[info exists layout_nets($net)]} { return $layout_nets($net) }
-    # registers, ports and macro outputs are taken by name; logic only where the base has the same gate on the
-    # same nets, since values that patterns find equal can still differ in states that they never reach
-    set signature [signature new $net]
-    if {![info exists new_driver($net)] || [kind_of $new_master([lindex $new_driver($net) 0])] in {flop gate macro}} {
-        if {[info exists old_nets($signature)]} {
-            foreach old $old_nets($signature) {
-                set found [existing_net $old]
-                if {$found ne "" && [layout_value $found] == $signature} {
-                    set layout_nets($net) $found
-                    return $found
-                }
-            }
-        }
-    }
-    if {$net in {1'b0 1'b1}} {
-        set tie [new_cell [expr {$net eq "1'b0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]]
-        set layout_nets($net) [output_net $tie [expr {$net eq "1'b0" ? "L" : "H"}]]
-        return $layout_nets($net)
-    }
-    if {![info exists new_driver($net)]} {
-        set found [existing_net $net]
-        if {$found eq "" || [layout_value $found] != [signature new $net]} { error "input $net is not in the layout" }
-        set layout_nets($net) $found
-        return $found
-    }
-    lassign $new_driver($net) inst pin
-    switch [kind_of $new_master($inst)] {
-        flop {
-            set layout_nets($net) [output_net [new_register $inst] $pin]
-            return $layout_nets($net)
-        }
-        logic - buffer - one - zero {}
-        default { error "cannot copy $inst ($new_master($inst))" }
-    }
-    # a gate of the base with the same function on the same nets serves as it is
-    set function [family $new_master($inst)]
-    set outs [master_outputs $new_master($inst)]
-    set inputs {}
-    foreach {input input_net} $new_pins($inst) {
-        if {$input ni $outs} { lappend inputs $input [layout_net $input_net] }
-    }
-    set key [list $function $pin [concat {*}[lmap {input layout} $inputs { list $input [$layout getName] }]]]
-    if {[info exists old_gates($key)]} {
-        set found [existing_net $old_gates($key)]
-        if {$found ne "" && [same_gate $found $function $pin $inputs] && [layout_value $found] == [signature new $net]} {
-            set layout_nets($net) $found
-            return $found
-        }
-    }
-    if {![info exists copied($inst)]} {
-        set cell [take_spare $function $::current_module]
-        if {$cell eq ""} { set cell [new_cell $new_master($inst)] }
-        set copied($inst) $cell
-        foreach {input layout} $inputs {
-            connect_pin [$cell findITerm $input] $layout
-        }
-    }
-    set layout_nets($net) [output_net $copied($inst) $pin]
-    return $layout_nets($net)
-}
-
-# whether a layout net is driven by a gate of this function whose inputs are these nets
-proc same_gate {net function pin inputs} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set gate [$iterm getInst]
-        if {[family [[$gate getMaster] getName]] ne $function || [[$iterm getMTerm] getName] ne $pin} { return 0 }
-        foreach {input layout} $inputs {
-            set input_pin [$gate findITerm $input]
-            if {$input_pin eq "NULL" || [$input_pin getNet] ne $layout} { return 0 }
-        }
-        return 1
-    }
-    return 0
-}
-
-# an old net's place in the layout: registers, macros and ports by name, gates by name and function
-proc existing_net {old} {
-    global old_driver old_master block
-    if {![info exists old_driver($old)]} {
-        set bterm [$block findBTerm $old]
-        if {$bterm eq "NULL"} { return "" }
-        set net [$bterm getNet]
-        # an input port's own buffer carries the same signal
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-        }
-        return $net
-    }
-    lassign $old_driver($old) inst pin
-    set layout [$block findInst [layout_name $inst]]
-    if {$layout eq "NULL"} { return "" }
-    set kind [kind_of $old_master($inst)]
-    if {$kind in {logic buffer one zero} && [family [[$layout getMaster] getName]] ne [family $old_master($inst)]} {
-        return ""
-    }
-    set iterm [$layout findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
-    return [$iterm getNet]
-}
-
-# new registers take a spare flop of their unit where one is left
-proc new_register {name} {
-    global new_master registers_made scan_flop_map
-    if {[info exists registers_made($name)]} { return $registers_made($name) }
-    set inst [take_spare SDFH [layout_name $name]]
-    if {$inst ne ""} {
-        global base_places spare_names
-        set spare [$inst getName]
-        if {![$inst rename [layout_name $name]]} { error "cannot rename $spare to $name" }
-        dict set base_places [layout_name $name] [dict get $base_places $spare]
-        dict unset base_places $spare
-        dict set spare_names [layout_name $name] $spare
-    } else {
-        regexp {^([^_]+)(_.*)$} $new_master($name) -> cell suffix
-        set inst [new_cell [dict get $scan_flop_map $cell]$suffix [layout_name $name]]
-    }
-    set registers_made($name) $inst
-    return $inst
-}
-
-# an inverted copy of a net, one for each net
-set inverted {}
-proc inverse {net} {
-    global inverted
-    if {![dict exists $inverted [$net getName]]} {
-        set inverter [new_cell INVx1_ASAP7_75t_R]
-        connect_pin [$inverter findITerm A] $net
-        dict set inverted [$net getName] [output_net $inverter Y]
-    }
-    dict get $inverted [$net getName]
-}
-
 # clock leaves in the layout
 # a register's leaf is traced through the tree's buffers to the first clock gate or to the port
 proc layout_clock {inst} {
@@ -727,106 +208,14 @@ proc nearest_leaf {target module x y} {
     return $best
 }
 
-# registers with the new fan-in
+# incremental routing around the edits
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-foreach inst $changed_registers {
-    set layout [$block findInst [layout_name $inst]]
-    set pin [expr {[kind_of $new_master($inst)] eq "gate" ? "ENA" : "D"}]
-    set current_module [layout_name $inst]
-    connect_pin [$layout findITerm $pin] [layout_net [pin_net new $inst $pin]]
-}
-
-foreach {inst pin} [concat {*}$changed_macro_pins] {
-    set current_module [layout_name $inst]
-    connect_pin [[$block findInst [layout_name $inst]] findITerm $pin] [layout_net [pin_net new $inst $pin]]
-}
-
-foreach port $changed_outputs {
-    set net [[$block findBTerm $port] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { error "$port has no port buffer" }
-    set current_module [$driver getName]
-    connect_pin [$driver findITerm A] [layout_net $port]
-}
-
-# new registers, and registers that synthesis put behind another gate
-# each goes on a leaf of its unit's own gate, and the enable of any gate that synthesis inferred for it
-# moves into its data path: D = enable ? data : Q
-
 set moved_clocks {}
 set clock_neighbours {}
-foreach inst [concat $new_registers $reclocked_registers] {
-    set current_module [layout_name $inst]
-    if {$inst in $new_registers} {
-        set layout [new_register $inst]
-    } else {
-        set layout [$block findInst [layout_name $inst]]
-    }
-    set data [layout_net [pin_net new $inst D]]
-    set target ""
-    set enables {}
-    foreach step [clock_class new $inst] {
-        switch [lindex $step 0] {
-            enable { lappend enables [layout_net [pin_net new [lindex $step 2] ENA]] }
-            unit { if {$target eq ""} { set target "gate [layout_name [lindex $step 1]]" } }
-            port { if {$target eq ""} { set target "port [lindex $step 1]" } }
-        }
-    }
-    if {[llength $enables]} {
-        set enable [lindex $enables 0]
-        foreach other [lrange $enables 1 end] {
-            set both [new_cell AND2x2_ASAP7_75t_R]
-            connect_pin [$both findITerm A] $enable
-            connect_pin [$both findITerm B] $other
-            set enable [output_net $both Y]
-        }
-        set select [new_cell AO22x1_ASAP7_75t_R]
-        connect_pin [$select findITerm A1] $enable
-        connect_pin [$select findITerm A2] $data
-        connect_pin [$select findITerm B1] [inverse $enable]
-        connect_pin [$select findITerm B2] [inverse [output_net $layout QN]]
-        set data [output_net $select Y]
-    }
-    connect_pin [$layout findITerm D] $data
-
-    # place of the register: its spare's, or the middle of what it connects to
-    if {[$layout getPlacementStatus] in {NONE UNPLACED}} {
-        set points {}
-        foreach net [list $data [output_net $layout QN]] {
-            foreach iterm [$net getITerms] {
-                set other [$iterm getInst]
-                if {$other ne $layout && [$other getPlacementStatus] ni {NONE UNPLACED}} { lappend points [center $other] }
-            }
-        }
-        # a register whose neighbours are all new starts among its module's registers
-        if {![llength $points]} {
-            foreach items [dict values $leaves] {
-                foreach item $items {
-                    if {[lindex $item 3] eq [module_of [$layout getName]]} { lappend points [lrange $item 0 1] }
-                }
-            }
-        }
-        if {![llength $points]} { error "nothing placed near $inst" }
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-        $layout setLocation $x $y
-    } else {
-        lassign [center $layout] x y
-    }
-    lassign [nearest_leaf $target [module_of [$layout getName]] $x $y] leaf neighbour
-    if {[[$layout findITerm CLK] getNet] ne $leaf} {
-        connect_pin [$layout findITerm CLK] $leaf
-        dict set moved_clocks [$layout getName] [$leaf getName]
-    }
-    dict set clock_neighbours [$layout getName] $neighbour
-}
 
 # written edits
 # they find the base's cells and nets by name and by what drives them, and change only the logic that the
@@ -906,7 +295,7 @@ proc true_net {flop} {
     global true_nets
     if {![dict exists $true_nets [$flop getName]]} {
         dict set true_nets [$flop getName] [beside [gate INVx2_ASAP7_75t_R [module_of [$flop getName]] \
-            A [[$flop findITerm QN] getNet]] $flop]
+            A [output_net $flop QN]] $flop]
     }
     dict get $true_nets [$flop getName]
 }
@@ -933,14 +322,6 @@ proc id_read_net {unit} {
         C [port_signal {ahb_htrans[1]}] D [port_signal {ahb_hsize[1]}] \
         E [free_of_reset {u_fabric_reset.sync_q$_DFF_P_} fabric_rst_n $unit]]
     gate NOR2x1_ASAP7_75t_R $unit A $not_id B [gate INVx1_ASAP7_75t_R $unit A $taken]
-}
-
-# every load of a net but the scan inputs goes to another net
-proc move_loads {from to} {
-    foreach iterm [$from getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-        connect_pin $iterm $to
-    }
 }
 
 # registers, ports and macros that a pin's signal reaches through logic
@@ -1014,6 +395,33 @@ proc redirect_loads {net complement patterns new_true new_complement} {
     }
 }
 
+# the same split, where each moving load keeps its net and takes one more term beside it instead: AND with a
+# qualifier where it reads the register's true value, OR with the qualifier's complement where it reads QN's.
+# The register's tree is left as it is, and the qualifier travels once.
+proc qualify_loads {net complement patterns qualifier qualifier_complement} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        switch [load_need $iterm $patterns] {
+            keep {}
+            move {
+                set inst [$iterm getInst]
+                set unit [module_of [$inst getName]]
+                if {$complement} {
+                    connect_pin $iterm [beside [gate OR2x2_ASAP7_75t_R $unit A $net B $qualifier_complement] $inst]
+                } else {
+                    connect_pin $iterm [beside [gate AND2x2_ASAP7_75t_R $unit A $net B $qualifier] $inst]
+                }
+            }
+            both {
+                set inst [$iterm getInst]
+                qualify_loads [[$inst findITerm Y] getNet] \
+                    [expr {[string match INV* [[$inst getMaster] getName]] ? !$complement : $complement}] \
+                    $patterns $qualifier $qualifier_complement
+            }
+        }
+    }
+}
+
 # a register that the patched RTL adds: a spare flop of its unit renamed, or a new one
 proc add_flop {name} {
     global base_places spare_names
@@ -1027,9 +435,7 @@ proc add_flop {name} {
     return $inst
 }
 
-if {$edits ne ""} {
-    source $edits
-}
+source $edits
 
 # scan chains
 # a new flop follows the register whose leaf it shares, so its shift path stays on one leaf
@@ -1395,20 +801,11 @@ foreach inst [$block getInsts] {
     if {[string match ECO_FILLER_* $name]} { incr added_fill; continue }
     dict incr added_cells [[$inst getMaster] getName]
 }
-set base_logic 0
-dict for {name place} $base_places {
-    if {![string match FILLER_* $name]} { incr base_logic }
-}
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 read_mode_constraints
 
 set endpoints $eco_endpoints
-foreach inst [concat $changed_registers $new_registers $reclocked_registers] {
-    set pin [expr {[kind_of $new_master($inst)] eq "gate" ? "ENA" : "D"}]
-    lappend endpoints "[layout_name $inst]/$pin"
-}
-foreach {inst pin} [concat {*}$changed_macro_pins] { lappend endpoints "[layout_name $inst]/$pin" }
 set worst_setup 1e9
 set worst_hold 1e9
 foreach endpoint $endpoints {
@@ -1418,8 +815,6 @@ foreach endpoint $endpoints {
 }
 
 lappend lines \
-    "registers changed [llength $changed_registers], new [llength $new_registers], moved to their unit's gate [llength $reclocked_registers]" \
-    "macro pins changed [llength $changed_macro_pins], outputs changed [llength $changed_outputs]" \
     "cells added [total $added_cells] ($added_cells)" \
     "cells removed [llength $removed] ([join $removed { }])" \
     "cells moved [llength $moved] ([join $moved { }])" \
