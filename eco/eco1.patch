@@ -161,7 +161,7 @@ index 383d076..966ded8 100644
        buffers_free[r]--;
      endfunction
 diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 037c2ad..4d55417 100644
+index 037c2ad..110e4c2 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
 @@ -55,7 +55,7 @@ module sched_regs #(
@@ -173,11 +173,56 @@ index 037c2ad..4d55417 100644
  
    logic        fabric_gclk;
    logic        fabric_active;
+@@ -101,6 +101,7 @@ module sched_regs #(
+   logic [8:0]  held_address;
+   logic [8:0]  held_rank;
+   logic [7:0]  held_cost;
++  logic        held_full;
+   logic [15:0] held_threshold;
+   logic        held_rebalance;
+ 
+@@ -275,6 +276,11 @@ module sched_regs #(
+     end
+   end
+ 
++  // whether the held cost is 255, a fabric cycle after the launch, so before the request rises
++  always_ff @(posedge fabric_gclk) begin
++    held_full <= held_cost == 8'hff;
++  end
++
+   // core side
+   sched_regs_core #(
+     .DESTS_PER_BANK (DESTS_PER_BANK)
+@@ -287,6 +293,7 @@ module sched_regs #(
+     .req_address    (held_address),
+     .req_rank       (held_rank),
+     .req_cost       (held_cost),
++    .req_full       (held_full),
+     .req_threshold  (held_threshold),
+     .req_rebalance  (held_rebalance),
+     .ack            (ack),
+@@ -315,7 +322,7 @@ module sched_regs #(
+ 
+   // handshake checks
+   bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+-    req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_threshold, held_rebalance}));
++    req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_full, held_threshold, held_rebalance}));
+ 
+   req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+     $rose(req_q) |-> !ack_sync);
 diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
-index 91e00bb..f3ff7c9 100644
+index 91e00bb..d144c0a 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -50,6 +50,8 @@ module sched_regs_core #(
+@@ -10,6 +10,7 @@ module sched_regs_core #(
+   input  logic [8:0]                  req_address,
+   input  logic [8:0]                  req_rank,
+   input  logic [7:0]                  req_cost,
++  input  logic                        req_full,
+   input  logic [15:0]                 req_threshold,
+   input  logic                        req_rebalance,
+   output logic                        ack,
+@@ -50,6 +51,8 @@ module sched_regs_core #(
    logic        startable;
    logic        clearing;
    logic        accept_start;
@@ -186,13 +231,13 @@ index 91e00bb..f3ff7c9 100644
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -83,11 +85,16 @@ module sched_regs_core #(
+@@ -83,11 +86,16 @@ module sched_regs_core #(
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
    assign startable    = xchg_state == IDLE || xchg_state == DONE;
    assign clearing     = xchg_state == CLEAR;
 -  assign accept_start = req_edge && req_start && startable;
 +  // a chunk takes at most 255 credits with its header credit, in the 8-bit counts, so START refuses a cost of 255
-+  assign cost_fits    = req_cost != 8'hff;
++  assign cost_fits    = !req_full;
 +  assign accept_start = req_edge && req_start && startable && cost_fits;
    assign ledger_go    = req_edge && req_ledger && !clearing;
    assign quick_answer = req_start || (req_ledger && clearing);
@@ -204,7 +249,7 @@ index 91e00bb..f3ff7c9 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        start         <= 1'b0;
-@@ -99,7 +106,7 @@ module sched_regs_core #(
+@@ -99,7 +107,7 @@ module sched_regs_core #(
        start <= accept_start;
        if (accept_start) begin
          set_rank      <= req_rank;
@@ -213,7 +258,7 @@ index 91e00bb..f3ff7c9 100644
          set_threshold <= req_threshold;
          set_rebalance <= req_rebalance;
        end
-@@ -163,7 +170,7 @@ module sched_regs_core #(
+@@ -163,7 +171,7 @@ module sched_regs_core #(
  
    always_ff @(posedge clk) begin
      if (req_edge) begin

@@ -10,8 +10,8 @@ variant = "eco1"
 [frozen]
 start = "build/kahala_sched/final/kahala_sched.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "a spare cell that the patch takes is rewired, and sized where repair makes it wider, so it differs from the start under its spare name"
+except = ["spare_*", "u_regs.held_full*"]
+reason = "a spare cell that the patch takes is rewired, and sized where repair makes it wider, so it differs from the start under its spare name. held_full is a new sink of the fabric leaf that feeds the launch gate of held_cost"
 
 # the patch's own size, against the 1% of the base's logic, clock and repair instances that the statement of
 # work allows (113,531 in the base)
