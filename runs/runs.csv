@@ -28,3 +28,5 @@ eco2-spares,2026-12-26,09658db+,detailed route,16,113291,-33.3,-336.9,6.9,,0,713
 signoff-clean,2026-12-26,a9a6fec,sign-off,16,113023,21.5,0,7.1,0,0,71327,make signoff in a fresh clone: SIGNOFF FAIL with 26 checks passed and clocks failed (never-gated port registers 59 ps before the mean at SS against 40); IR 2.67% and 1.81%; every own check and bad case passed; 168 minutes
 tree-trial-3,2026-12-26,1f9b864+,detailed route,16,113531,4.6,0,7.5,0,0,71327,never-gated tree brought to the units' arrival by one BUFx12f link at its top; never-gated rail registers within 18.6 ps of the mean at SS and 17.6 at FF (61.2 and 32.0 in tree-trial-2) by the flow's measure; flow figures only
 check-tree3,2026-12-26,afb3ca9,test command,16,113531,4.6,0,7.5,0,0,71327,fresh clone through detailed routing and routed equivalence with the never-gated chain: 14 passed 0 failed in 41.3 minutes at four threads; layout equal to tree-trial-3
+eco1-written,2026-12-26,55368e9,detailed route,16,113559,4.9,0,7.5,,0,71327,header-credit ECO as written edits on the base of the clean run at bfa7e3e: 28 cells added and 4 spares resized (32 of 1135); changed endpoints +38.6 ps; proved equal to the patched RTL in 46 s; frozen passes; scan shift 16 of 16
+eco2-written,2026-12-26,5a970f9,detailed route,16,113719,1.9,0,7.5,,0,71327,moved-flags ECO as written edits on the same base: 188 cells added and none moved (188 of 1135); changed endpoints +1.9 ps; proved equal to the patched RTL in 49 s; scan shift 16 of 16
