@@ -228,8 +228,8 @@ Rows E2 and E3 above describe the first form of the first ECO and are replaced b
    * - F4
      - The model sets a moved flag in the cycle of the advance that decides the move, while the RTL sets it at the end of the second cycle after, and MOVED reads are compared with the model's flags regardless of time. A read whose request edge falls in that gap would fail on a correct design, and no run times a read against a move.
      - low
-     - Open: the model's MOVED word should follow the flag's own cycle, and a run should time reads one cycle before, in and after a move, as ``clear_at_move`` does for clears.
-     - not covered yet
+     - The model's MOVED word for a timed read follows the flag's own cycle, and ``moved_flags`` times reads that sample one cycle after, in and one cycle before a move, as it times clears; with the model's word taken without timing, the run fails at the read in the cycle of the move.
+     - ``moved_flags`` of the second ECO
    * - F5
      - In the second ECO ``held_cost`` leaves ``clockgate$_611``, which then drives nothing.
      - low

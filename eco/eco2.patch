@@ -146,7 +146,7 @@ index 0ae87e4..c776bff 100644
  Test and scan
  =============
 diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
-index 383d076..e90a84a 100644
+index 383d076..94e4203 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
 @@ -69,6 +69,9 @@ package kahala_sched_model_pkg;
@@ -193,7 +193,7 @@ index 383d076..e90a84a 100644
        for (int r = 0; r < RAILS; r++) holdup[r] = 0;
      endfunction
  
-@@ -635,6 +644,17 @@ package kahala_sched_model_pkg;
+@@ -635,6 +644,26 @@ package kahala_sched_model_pkg;
        return w;
      endfunction
  
@@ -206,6 +206,15 @@ index 383d076..e90a84a 100644
 +
 +    function logic [31:0] moved_word();
 +      return {24'd0, moved};
++    endfunction
++
++    // the flags that a read sampling in cycle t sees, since a move sets its flag at the end of cycle moved_at
++    function logic [31:0] moved_word_at(longint t);
++      logic [7:0] seen = moved;
++      for (int r = 0; r < RAILS; r++) begin
++        if (moved_at[r] >= t) seen[r] = 0;
++      end
++      return {24'd0, seen};
 +    endfunction
 +
      function logic [31:0] owner_word();
@@ -633,7 +642,7 @@ index c01169c..47ccf60 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..d70e5b1 100644
+index 9aad52c..9be224c 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -465,6 +465,11 @@
@@ -744,7 +753,7 @@ index 9aad52c..d70e5b1 100644
        if (addr >= 'h040 && addr < 'h080 || addr >= 'h800 && addr < 'h800 + 4 * ranks) continue;
        if (addr % 32 == 0) expect_write(addr, 32'hFFFF_FFFF, 0, "an unmapped address");
        expect_read(addr, 0, $sformatf("unmapped address %h", addr));
-@@ -801,6 +858,186 @@
+@@ -801,6 +858,226 @@
      report_latency();
    endtask
  
@@ -822,6 +831,36 @@ index 9aad52c..d70e5b1 100644
 +    end
 +  endtask
 +
++  // a MOVED read timed from the clocks to sample in the cycle of the move plus the offset
++  // the read samples the flags in the cycle after the request edge, as the registered clear acts
++  task automatic read_at_move(int rail, int offset);
++    longint      period_ps = longint'(period_ns * 1000.0);
++    real         now_ns;
++    longint      request_ps;
++    longint      sample_cycle;
++    longint      move_cycle;
++    longint      credit_cycle;
++    logic [31:0] expected;
++    do begin
++      @(posedge fabric_clk);
++      now_ns = $realtime;
++      request_ps = longint'(now_ns * 1000.0) + 3 * longint'(FABRIC_NS * 1000.0);
++    end while ((request_ps - period_ps / 2) % period_ps == 0);
++    sample_cycle = first_edge_after(request_ps) + 3;
++    move_cycle = sample_cycle + offset;
++    credit_cycle = move_cycle - model.flag_delay - model.credit_delay;
++    if (credit_cycle <= cycle + 1) fail($sformatf("the credit for a move in cycle %0d is due before the bench can send it", move_cycle));
++    release_rail(rail, credit_cycle);
++    ahb_read(REG_MOVED);
++    if (model.moved_at[rail] != move_cycle) begin
++      fail($sformatf("the move of rail %0d set its flag in cycle %0d, not in the planned cycle %0d", rail, model.moved_at[rail], move_cycle));
++    end
++    expected = model.moved_word_at(sample_cycle);
++    if (ahb_error || ahb_data !== expected) begin
++      fail($sformatf("a read of MOVED sampling %0d cycles from a move returned %h, expected %h", -offset, ahb_data, expected));
++    end
++  endtask
++
 +  task automatic test_moved_flags();
 +    int         order[8];
 +    logic [7:0] flags;
@@ -881,6 +920,16 @@ index 9aad52c..d70e5b1 100644
 +    flags = 8'h1 << order[5];
 +    expect_read(REG_MOVED, flags, "MOVED after a move and a clear of another flag in one cycle");
 +
++    // reads that sample a cycle after, in and before the move, whose flag shows only in the first
++    for (int offset = -1; offset <= 1; offset++) begin
++      int rail = order[offset < 0 ? 7 : offset == 0 ? 0 : 1];
++      starve_rail(rail);
++      read_at_move(rail, offset);
++      finish_moved_exchange(rail);
++      flags |= 8'h1 << rail;
++      expect_read(REG_MOVED, flags, $sformatf("MOVED after a read %0d cycles from a move", -offset));
++    end
++
 +    // a fabric reset alone keeps the flags, and a move during it is kept too
 +    fabric_reset_pulse(FABRIC_RESET_MIN);
 +    fabric_settings_reset();
@@ -931,7 +980,7 @@ index 9aad52c..d70e5b1 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -897,3 +1134,12 @@
+@@ -897,3 +1174,12 @@
        finish();
      end
    end
