@@ -131,6 +131,6 @@ With the hints of the patched synthesis alone it proved the layout equal to the 
 What failed or was not checked
 ------------------------------
 
-The model sets a moved flag in the cycle of the advance that decides the move, while the RTL sets it two cycles later, and no bench run times a MOVED read against a move (review row F4); this is open.
+The model set a moved flag in the cycle of the advance that decides the move, while the RTL sets it two cycles later, and no bench run timed a MOVED read against a move (review row F4); ``moved_flags`` now times such reads, after these layouts, which the change does not touch.
 Neither revision has run the whole sign-off in this record; only its ``frozen`` check was run.
 ``make handoff`` built the views of all three revisions from these layouts.
