@@ -61,18 +61,6 @@ python3 tools/equiv_job.py --design $(DESIGN_JSON) --reference in/ref.v --netlis
 	--threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --output $(1)/job.yaml
 endef
 
-# job folder for two netlists of one design: folder, golden netlist, netlist, boxes of the reference, held inputs
-# the golden netlist stands where the reference would, so its structure leads the search and no hints are needed
-define netlist_job
-rm -rf $(1)/in && mkdir -p $(1)/in/hints
-cp $(2) $(1)/in/golden.v
-cp $(3) $(1)/in/net.v
-cp $(4) $(1)/in/golden.v.boxes
-python3 tools/equiv_job.py --design $(DESIGN_JSON) --reference in/golden.v --netlist in/net.v --hints in/hints \
-	$(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) $(addprefix --constant ,$(5)) \
-	--threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --output $(1)/job.yaml
-endef
-
 # job folder; only exit 0 is a proof, and otherwise what stays open goes to open.txt
 define prove_equal
 cd -P $(1) && rm -f open.txt && { $(EQUIV) --config job.yaml \
