@@ -79,4 +79,4 @@ One BUFx12f link was enough; the flow's own measure of the never-gated rail regi
     tree-trial-3  slow mean 381.7 ps, 128 never-gated rail registers, worst 18.6 ps from the mean at g_rail[3].u_rail.link_up
 
 It routed with no violation at +4.6 ps of setup at SS and +7.5 ps of hold at FF in the flow's timing.
-No sign-off has run on it yet.
+The whole run ``signoff-clean2`` (``runs/signoff-clean2.rst``) then measured every port register within 26.3 ps of the mean at SS, and the port rule passed.
