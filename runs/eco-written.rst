@@ -132,5 +132,18 @@ What failed or was not checked
 ------------------------------
 
 The model set a moved flag in the cycle of the advance that decides the move, while the RTL sets it two cycles later, and no bench run timed a MOVED read against a move (review row F4); ``moved_flags`` now times such reads, after these layouts, which the change does not touch.
-Neither revision has run the whole sign-off in this record; only its ``frozen`` check was run.
+Neither revision has run the whole sign-off in this record.
+Besides ``frozen``, the sign-off command ran the checks ``design``, ``bench``, ``structure``, ``crossings``, ``equiv``, ``rtl``, ``slack`` and ``electrical`` on each revision (``--only``, with an output folder of its own, while the base's sign-off ran).
+
+.. code-block:: text
+
+   kahala_sched-eco1: PASS design 14 of 14, bench 16 of 16, structure 7 of 7, crossings 7 of 7, equiv 6 of 6,
+                      rtl 6 of 6, slack 36 of 36, electrical 13 of 13
+                      setup_slack_func_SS_ns=0.008684 hold_slack_func_FF_ns=0.00739
+   kahala_sched-eco2: PASS design 14 of 14, bench 16 of 16, structure 7 of 7, crossings 7 of 7, equiv 6 of 6,
+                      rtl 6 of 6, slack 36 of 36, electrical 13 of 13
+                      setup_slack_func_SS_ns=0.000872 hold_slack_func_FF_ns=0.00739
+
+Coverage, mutants, gate-level simulation, placement, grid, routing, power, IR drop, DRC, LVS, clocks and the constraint audits were not run on either revision.
+The second revision's bench in these checks is that of its patch before the timed MOVED reads were added; the later bench passed only in the simulator's own runs.
 ``make handoff`` built the views of all three revisions from these layouts.
