@@ -32,3 +32,4 @@ eco1-written,2026-12-26,55368e9,detailed route,16,113559,4.9,0,7.5,,0,71327,head
 eco2-written,2026-12-26,5a970f9,detailed route,16,113719,1.9,0,7.5,,0,71327,moved-flags ECO as written edits on the same base: 188 cells added and none moved (188 of 1135); changed endpoints +1.9 ps; proved equal to the patched RTL in 49 s; scan shift 16 of 16
 signoff-clean2,2026-12-26,bfa7e3e,sign-off,16,113531,8.1,0,7.4,0,0,71327,make signoff in a fresh clone: SIGNOFF FAIL for one item alone (the pending row for port skew matched nothing: port registers within 26.3 ps of the mean at SS against 40); every other item of 28 checks passed; IR 2.65% and 1.81%; own checks and bad cases passed; sign-off command 118 minutes on eight cores
 check-eco,2026-12-26,21528ab,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with an empty HOME: 14 passed 0 failed in 39.7 minutes at four threads; the layout equals that of signoff-clean2
+signoff-rerun,2026-12-26,f51684a,sign-off,16,113531,8.1,0,7.4,0,0,71327,the sign-off command alone on the layout of signoff-clean2 (identical DEF GDS and netlist) after the stale port-skew row was dropped: SIGNOFF PASS with 28 checks passed; 122 minutes on six cores

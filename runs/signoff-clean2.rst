@@ -79,3 +79,31 @@ The project's own checks of the same run all passed with their bad cases (``scan
 
 The whole run took 179 minutes.
 
+Sign-off again without the stale row
+------------------------------------
+
+After the row was dropped (commit f51684a), the sign-off command ran once more, alone, from the working tree on the same layout (run ``signoff-rerun``, ``signoff run signoff/kahala_sched.toml -j 6 --record``): the DEF, the GDS and the synthesis netlist were byte for byte those of ``signoff-clean2``, and only ``signoff/pending`` had changed among its inputs.
+
+.. code-block:: text
+
+   PASS  lock          2 of 2       PASS  power         4 of 4
+   PASS  size          2 of 2       PASS  rtl           6 of 6
+   PASS  placement     4 of 4       PASS  routing       5 of 5
+   PASS  design       14 of 14      PASS  ir            2 of 2
+   PASS  structure     7 of 7       PASS  gatesim      24 of 24
+   PASS  grid          7 of 7       PASS  drc           3 of 3
+   PASS  crossings     7 of 7       PASS  mutants       2 of 2
+   PASS  coverage      3 of 3       PASS  exceptions    3 of 3
+   PASS  lvs           7 of 7       PASS  clocks       16 of 16
+   PASS  equiv         6 of 6       PASS  constrained  19 of 19
+   PASS  bench        16 of 16      PASS  sdc          23 of 23
+   PASS  electrical   13 of 13      PASS  goals         4 of 4
+   PASS  parasitics    3 of 3
+   PASS  slack        36 of 36
+   PASS  corners      11 of 11
+   PASS  macros       15 of 15
+   SIGNOFF PASS kahala_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 122 minutes on six cores and wrote ``runs/signoff.csv``, whose figures equal those of ``signoff-clean2``.
+This is the command's verdict on the layout of record; a ``make signoff`` from a fresh clone at a commit without the row has not run yet.
+

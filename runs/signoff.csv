@@ -5,16 +5,16 @@ kahala_sched,bench_idle_end_ns,2259.6
 kahala_sched,bench_idle_start_ns,1859.6
 kahala_sched,bench_phase_latency_cycles,5
 kahala_sched,bench_rail_issue_interval_cycles,4
-kahala_sched,cell_area_um2,16587.7
+kahala_sched,cell_area_um2,16553.7
 kahala_sched,core_area_um2,71327.1
 kahala_sched,die_area_um2,73719.4
 kahala_sched,excepted_endpoints,336
 kahala_sched,exceptions,14
-kahala_sched,hold_slack_ns,0.007139
+kahala_sched,hold_slack_ns,0.00739
 kahala_sched,max_delays_ns,0.8
 kahala_sched,period_ns,0.8
-kahala_sched,power_mw,200.921
-kahala_sched,setup_slack_ns,0.021499
+kahala_sched,power_mw,200.705
+kahala_sched,setup_slack_ns,0.00805
 kahala_sched,synth_cells,85266
 kahala_sched,timed_endpoints,87684
-kahala_sched,wire_length_um,1.55914e+06
+kahala_sched,wire_length_um,1.55567e+06
