@@ -33,3 +33,4 @@ eco2-written,2026-12-26,5a970f9,detailed route,16,113719,1.9,0,7.5,,0,71327,move
 signoff-clean2,2026-12-26,bfa7e3e,sign-off,16,113531,8.1,0,7.4,0,0,71327,make signoff in a fresh clone: SIGNOFF FAIL for one item alone (the pending row for port skew matched nothing: port registers within 26.3 ps of the mean at SS against 40); every other item of 28 checks passed; IR 2.65% and 1.81%; own checks and bad cases passed; sign-off command 118 minutes on eight cores
 check-eco,2026-12-26,21528ab,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with an empty HOME: 14 passed 0 failed in 39.7 minutes at four threads; the layout equals that of signoff-clean2
 signoff-rerun,2026-12-26,f51684a,sign-off,16,113531,8.1,0,7.4,0,0,71327,the sign-off command alone on the layout of signoff-clean2 (identical DEF GDS and netlist) after the stale port-skew row was dropped: SIGNOFF PASS with 28 checks passed; 122 minutes on six cores
+check-release-prep,2026-12-26,6cf3a9b,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with an empty HOME at the commit that records SIGNOFF PASS: 14 passed 0 failed at four threads; layout equal to signoff-clean2
