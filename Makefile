@@ -378,7 +378,7 @@ crossbar-detour: $(FINAL)/$(TOP).def
 ECOS := eco1 eco2
 ECO_SOURCES := $(shell find rtl model tb macros doc constraints -type f) design.json
 
-.PHONY: $(ECOS) $(addprefix equiv-,$(ECOS)) $(addprefix scan-shift-,$(ECOS))
+.PHONY: $(ECOS) $(addprefix equiv-,$(ECOS)) $(addprefix scan-shift-,$(ECOS)) $(addprefix power-ratio-,$(ECOS))
 
 $(BUILD)/final.odb: $(FINAL)/$(TOP).def ;
 
@@ -413,7 +413,14 @@ $(BUILD_ROOT)/$(1)/synth/rtl.f: $(BUILD_ROOT)/$(1)/design.json
 	mkdir -p $(BUILD_ROOT)/$(1)/synth
 	python3 -c 'import json; d = json.load(open("$$<")); print("\n".join(["+incdir+" + i for i in d["inc"]] + d["files"]))' > $$@
 
-$(BUILD_ROOT)/$(1)/synth/$(TOP).v: $(BUILD_ROOT)/$(1)/synth/rtl.f $(call source_stamps,tools/synth.tcl)
+# the copy is rewritten whenever any patched file changes, documents too, so synthesis follows the content of
+# what it reads
+$(BUILD_ROOT)/$(1)/synth/inputs.sha: $(BUILD_ROOT)/$(1)/synth/rtl.f
+	{ cat $$<; sed -n 's/^+incdir+//p' $$< | xargs -I{} find {} -maxdepth 1 -type f | LC_ALL=C sort | xargs -r sha256sum; \
+		grep -v '^+incdir+' $$< | xargs sha256sum; sha256sum $(BUILD_ROOT)/$(1)/src/$(FUNC_SDC); } > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD_ROOT)/$(1)/synth/$(TOP).v: $(BUILD_ROOT)/$(1)/synth/inputs.sha $(call source_stamps,tools/synth.tcl)
 	$$(call synthesize,$(BUILD_ROOT)/$(1)/synth/rtl.f,$(BUILD_ROOT)/$(1)/src/$(FUNC_SDC),$(BUILD_ROOT)/$(1)/synth)
 
 # the patch stage writes the routed database that the final stage reads
@@ -456,6 +463,36 @@ scan-shift-$(1): $(BUILD_ROOT)/$(1)/final/$(TOP).v $(CHECKS)/cells.f
 	$$(call scan_shift_run,$(BUILD_ROOT)/$(1)/checks/routed.f,$(BUILD_ROOT)/$(1)/scan_chains.rpt,$(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log) \
 		|| { grep '^scan shift' $(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log; exit 1; }
 	grep '^scan shift: [0-9]* of' $(BUILD_ROOT)/$(1)/checks/scan_shift_routed.log
+
+# idle power ratio of the revision, from its own bench's workload on its routed netlist
+$(BUILD_ROOT)/$(1)/checks/bench.f: $(BUILD_ROOT)/$(1)/design.json
+	mkdir -p $$(dir $$@)
+	python3 -c 'import json; b = json.load(open("$$<"))["bench"]; print("\n".join(["+incdir+" + i for i in b["inc"]] + b["files"]))' > $$@
+
+$(BUILD_ROOT)/$(1)/checks/workload_rtl.log: $(BUILD_ROOT)/$(1)/synth/rtl.f $(BUILD_ROOT)/$(1)/checks/bench.f $(CHECKS)/cells.f
+	cat $(CHECKS)/cells.f $(BUILD_ROOT)/$(1)/synth/rtl.f > $(BUILD_ROOT)/$(1)/checks/rtl.f
+	$$(call workload_rtl_run,$(BUILD_ROOT)/$(1)/checks/rtl.f,$(BUILD_ROOT)/$(1)/checks/bench.f,$$@.part) || { tail -20 $$@.part; exit 1; }
+	mv $$@.part $$@
+
+$(BUILD_ROOT)/$(1)/checks/windows.vcd: $(BUILD_ROOT)/$(1)/final/$(TOP).v $(BUILD_ROOT)/$(1)/checks/workload_rtl.log \
+		$(BUILD_ROOT)/$(1)/checks/bench.f $(CHECKS)/cells.f scripts/power_dump.sv
+	echo $$< | cat $(CHECKS)/cells.f - > $(BUILD_ROOT)/$(1)/checks/routed.f
+	$$(call workload_netlist_run,$(BUILD_ROOT)/$(1)/checks/routed.f,$(BUILD_ROOT)/$(1)/checks/bench.f,$$$$(python3 scripts/power_windows.py \
+		--log $(BUILD_ROOT)/$(1)/checks/workload_rtl.log --plusargs),$$@.part,$(BUILD_ROOT)/$(1)/checks/workload_routed.log) \
+		|| { tail -20 $(BUILD_ROOT)/$(1)/checks/workload_routed.log; exit 1; }
+	mv $$@.part $$@
+
+power-ratio-$(1): private ECO_CHECKS = $(BUILD_ROOT)/$(1)/checks
+power-ratio-$(1): $(BUILD_ROOT)/$(1)/checks/windows.vcd
+	python3 scripts/power_windows.py --log $$(ECO_CHECKS)/workload_routed.log --vcd $$< --full $$(ECO_CHECKS)/full.vcd \
+		--idle $$(ECO_CHECKS)/idle.vcd
+	mkdir -p $$(ECO_CHECKS)/power
+	POWER_OUTPUT=$$(ECO_CHECKS)/power POWER_FULL_VCD=$$(ECO_CHECKS)/full.vcd POWER_IDLE_VCD=$$(ECO_CHECKS)/idle.vcd \
+		TOP=$(TOP) POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(BUILD_ROOT)/$(1)/final/$(TOP).v POWER_SDC=$(BUILD_ROOT)/$(1)/src/$(FUNC_SDC) \
+		POWER_SPEF=$(BUILD_ROOT)/$(1)/final/$(TOP)_slow.spef POWER_SCOPE=kahala_sched_tb/dut POWER_LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
+		sta -no_splash -threads $(NUM_THREADS) -exit scripts/power_ratio.tcl > $$(ECO_CHECKS)/power_ratio.log 2>&1 \
+		|| { grep '^power ratio' $$(ECO_CHECKS)/power_ratio.log; tail -5 $$(ECO_CHECKS)/power_ratio.log; exit 1; }
+	grep '^power ratio' $$(ECO_CHECKS)/power_ratio.log
 endef
 
 $(foreach eco,$(ECOS),$(eval $(call eco_rules,$(eco))))
