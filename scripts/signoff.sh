@@ -21,6 +21,28 @@ step() {
     fi
 }
 
+# one whole run of the sign-off command on a configuration, with the built files that it reads
+# a run that ended with the same committed tree and the same built files is not repeated, so that a make signoff
+# stopped part way goes on from the revision where it stopped; runs/signoff.csv is left out, since --record writes it
+signoff_run() {
+    local config=$1
+    local log=$2
+    shift 2
+    local tree_changes key
+    tree_changes=$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')
+    key=$( { git rev-parse 'HEAD^{tree}'; echo "$tree_changes"; echo "record=${SIGNOFF_RECORD:-} release=${SIGNOFF_RELEASE:-}"
+        sha256sum "$@"; } | sha256sum | cut -d' ' -f1)
+    if [ -z "$tree_changes" ] && [ -f "$log.key" ] && [ "$(cat "$log.key")" = "$key" ]; then
+        echo "the run in $log ended on the same tree and built files, and stands"
+    else
+        rm -f "$log.key"
+        signoff run "$config" -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} > "$log" 2>&1
+        grep -q '^SIGNOFF ' "$log" && echo "$key" > "$log.key"
+    fi
+    tail -n 60 "$log"
+    grep -q '^SIGNOFF PASS' "$log"
+}
+
 mkdir -p build/logs
 step gds make gds
 step views make views
@@ -29,9 +51,10 @@ step routed-flow python3 scripts/flow_gate.py build/kahala_sched/detail_route.rp
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-bad
 step equivalence-routed make equiv-final
-# only a verdict of SIGNOFF PASS signs the block off; SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
-step signoff bash -c 'signoff run signoff/kahala_sched.toml -j "${SIGNOFF_CORES:-4}" ${SIGNOFF_RECORD:+--record} > build/logs/signoff.log 2>&1; status=$?
-    tail -n 60 build/logs/signoff.log; [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/logs/signoff.log'
+# only a verdict of SIGNOFF PASS signs the block off; SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv,
+# and SIGNOFF_RELEASE=1 makes each run a release run
+step signoff signoff_run signoff/kahala_sched.toml build/logs/signoff.log build/kahala_sched/synth/kahala_sched.v \
+    build/kahala_sched/final/kahala_sched.def build/kahala_sched/final/kahala_sched.gds
 for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad \
     vt-mix vt-mix-bad hold-cells crossbar-detour routed-pictures; do
     step "$target" make "$target"
@@ -42,9 +65,10 @@ for eco in eco1 eco2; do
     step "$eco" make "$eco"
     step "equivalence-$eco" make "equiv-$eco"
     step "scan-shift-$eco" make "scan-shift-$eco"
-    step "signoff-$eco" bash -c 'signoff run signoff/kahala_sched_'"$eco"'.toml -j "${SIGNOFF_CORES:-4}" \
-        ${SIGNOFF_RECORD:+--record} > build/logs/signoff_'"$eco"'.log 2>&1; status=$?
-        tail -n 60 build/logs/signoff_'"$eco"'.log; [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/logs/signoff_'"$eco"'.log'
+    step "power-ratio-$eco" make "power-ratio-$eco"
+    step "signoff-$eco" signoff_run "signoff/kahala_sched_$eco.toml" "build/logs/signoff_$eco.log" \
+        "build/$eco/synth/kahala_sched.v" "build/$eco/final/kahala_sched.def" "build/$eco/final/kahala_sched.gds" \
+        build/kahala_sched/final/kahala_sched.def
 done
 step handoff make handoff
 
