@@ -77,7 +77,7 @@ The functional ECOs change logic inside the sequencer and the register block onl
    * - ``eco1``
      - 2
      - each chunk debits the chunk cost plus one header credit, and the rail engine returns both; a START with a cost of 255 ends with ERROR
-     - not signed off; listed in ``signoff/pending``
+     - signed off as the README states
    * - ``eco2``
      - 3
      - the MOVED register at 0x030, eight sticky flags cleared by writing 1, one core cycle after the request edge

@@ -18,3 +18,23 @@ kahala_sched,setup_slack_ns,0.00805
 kahala_sched,synth_cells,85266
 kahala_sched,timed_endpoints,87684
 kahala_sched,wire_length_um,1.55567e+06
+kahala_sched-eco1,bench_full_end_ns,1777.2
+kahala_sched-eco1,bench_full_start_ns,193.2
+kahala_sched-eco1,bench_idle_end_ns,2259.6
+kahala_sched-eco1,bench_idle_start_ns,1859.6
+kahala_sched-eco1,bench_phase_latency_cycles,5
+kahala_sched-eco1,bench_rail_issue_interval_cycles,4
+kahala_sched-eco1,cell_area_um2,16557
+kahala_sched-eco1,core_area_um2,71327.1
+kahala_sched-eco1,die_area_um2,73719.4
+kahala_sched-eco1,eco_cells,32
+kahala_sched-eco1,excepted_endpoints,338
+kahala_sched-eco1,exceptions,14
+kahala_sched-eco1,hold_slack_ns,0.00739
+kahala_sched-eco1,max_delays_ns,0.8
+kahala_sched-eco1,period_ns,0.8
+kahala_sched-eco1,power_mw,200.882
+kahala_sched-eco1,setup_slack_ns,0.008684
+kahala_sched-eco1,synth_cells,85238
+kahala_sched-eco1,timed_endpoints,87689
+kahala_sched-eco1,wire_length_um,1.55646e+06
