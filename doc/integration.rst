@@ -81,4 +81,4 @@ The functional ECOs change logic inside the sequencer and the register block onl
    * - ``eco2``
      - 3
      - the MOVED register at 0x030, eight sticky flags cleared by writing 1, one core cycle after the request edge
-     - not signed off; listed in ``signoff/pending``
+     - signed off as the README states

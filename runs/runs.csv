@@ -39,3 +39,4 @@ check-power-eco,2026-12-26,40e3f6a,test command,16,113531,4.6,0,7.5,0,0,71327,.c
 signoff-clean3,2026-12-26,f69344c,sign-off,16,113531,8.1,0,7.4,0,0,71327,make signoff in a fresh clone with build/ linked empty: SIGNOFF PASS with 28 checks passed; every own check and bad case passed (20 of 20 base steps); final DEF and synthesis netlist equal to signoff-clean2; IR 2.65% and 1.81%; sign-off command 122 minutes on eight cores; the script then went on to the first ECO
 check-new-host,2026-12-26,c04e504,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME on a newly set-up host: 14 passed 0 failed in 32.2 minutes at four threads beside the first ECO's whole sign-off
 signoff-eco1,2026-12-26,c04e504,sign-off,16,113559,8.7,0,7.4,0,0,71327,whole sign-off of the first ECO (signoff run --record on eight cores) on the base rebuilt on a newly set-up host (final DEF equal in cell count and flow figures to signoff-clean3): SIGNOFF PASS with 29 checks passed; frozen 28 added 5 resized 4 moved; eco_cells 32 of 1135; IR 2.69% and 1.82%; 84 minutes
+signoff-eco2,2026-12-26,c04e504,sign-off,16,113719,0.9,0,7.4,0,0,71327,whole sign-off of the second ECO (signoff run --record on eight cores) on the same base as signoff-eco1: SIGNOFF PASS with 29 checks passed; frozen 192 added 4 removed none moved; eco_cells 192 of 1135; IR 2.66% and 1.81%; mutants 26 of 30 (18 of 20 control) with a new survivor in the stored error bit of rail 4; 81 minutes

@@ -1,7 +1,7 @@
 Whole sign-off of the two ECO revisions
 =======================================
 
-Each ECO revision ran the whole sign-off once on its own configuration, with ``--record``, on eight cores.
+Each ECO revision ran the whole sign-off once on its own configuration, with ``--record``, on eight cores, and both gave SIGNOFF PASS.
 The base layout under them was built on a newly set-up host at commit c04e504 with ``make gds views`` at ``NUM_THREADS=4 ROUTE_THREADS=6``, the thread counts of ``signoff-clean3``.
 It reached 113,531 logic, clock and repair cells with +4.6 ps of setup at SS and +7.5 ps of hold at FF in the flow, the figures of that run, and its routed netlist was proved equal to the RTL again.
 The final DEF has SHA-256 ``6baf8359b314...`` and the synthesis netlist ``9e012c656da3...``.
@@ -74,3 +74,69 @@ The own checks of the revision passed before it:
    equivalence: EQUIVALENT, the routed netlist against the patched RTL
    scan shift: 16 of 16 chains pass, 18848 flops, longest 1249
    power ratio: standard cells 49.200 mW full load, 2.204 mW idle, ratio 4.5% (limit 15%, typical, extracted parasitics)
+
+Second ECO, moved flags
+-----------------------
+
+Run ``signoff-eco2`` followed on the same base and took 81 minutes on eight cores, the timing audit again ending last.
+
+.. code-block:: text
+
+   PASS  frozen        6 of 6 items passed, 403 s
+   PASS  ir            2 of 2 items passed, 2142 s
+   PASS  drc           3 of 3 items passed, 2378 s
+   PASS  mutants       2 of 2 items passed, 2442 s
+   PASS  exceptions    3 of 3 items passed, 4817 s
+   PASS  clocks       16 of 16 items passed, 4818 s
+   PASS  constrained  19 of 19 items passed, 4818 s
+   PASS  sdc          23 of 23 items passed, 4819 s
+   PASS  goals         5 of 5 items passed, 0 s
+   SIGNOFF PASS kahala_sched-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``frozen`` check counts 192 cells added and 4 removed, which are the four spare flops of the sequencer under their new names as flags, none resized or moved, and 360 nets rerouted; the goal ``eco_cells`` reads 192 of the 1,135 allowed.
+The mutants check caught 26 of 30 and 18 of 20 in control logic.
+One survivor is new: mutant 29 inverts the stored error bit of rail 4's completions (``sched_tracker.sv`` line 132).
+The first ECO's bench caught it only because the core-reset run reads 16 ledger entries drawn at random, and drew one that rail 4 had completed; the second ECO's bench draws other entries and misses it.
+The weakness lies in the shared bench, whose core-reset run reads 16 of the 128 ledger entries that must be kept through the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-clean3``, base
+     - ``signoff-eco2``
+   * - setup WNS at SS, functional mode
+     - +8.1 ps
+     - +0.9 ps
+   * - hold WNS at FF and SS
+     - +7.4 ps, +20.7 ps
+     - +7.4 ps, +20.7 ps
+   * - port-register skew at SS, limit 40 ps
+     - 26.3 ps
+     - 27.2 ps
+   * - clock arrival and skew at SS
+     - 385.3 ps, 51.6 ps
+     - 385.3 ps, 52.8 ps
+   * - static IR drop, VDD and VSS
+     - 2.65%, 1.81%
+     - 2.66%, 1.81%
+   * - power with the macros' figures
+     - 200.7 mW
+     - 200.7 mW
+   * - synthesized cells of the patched RTL
+     - 85,266
+     - 85,159
+   * - line and branch coverage, mutants killed (control)
+     - 99.1%, 97.4%, 90% (85%)
+     - 99.2%, 97.5%, 87% (90%)
+   * - bench rail issue interval, phase latency (worst)
+     - 4.0, 5 (6)
+     - 4.0, 5 (6)
+
+The own checks of the revision passed before it:
+
+.. code-block:: text
+
+   equivalence: EQUIVALENT, the routed netlist against the patched RTL
+   scan shift: 16 of 16 chains pass, 18852 flops, longest 1252
+   power ratio: standard cells 49.000 mW full load, 2.216 mW idle, ratio 4.5% (limit 15%, typical, extracted parasitics)
