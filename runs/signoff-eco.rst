@@ -140,3 +140,36 @@ The own checks of the revision passed before it:
    equivalence: EQUIVALENT, the routed netlist against the patched RTL
    scan shift: 16 of 16 chains pass, 18852 flops, longest 1252
    power ratio: standard cells 49.000 mW full load, 2.216 mW idle, ratio 4.5% (limit 15%, typical, extracted parasitics)
+
+The error bit of rail 4
+-----------------------
+
+Mutant 29 of the draw inverts the error bit that rail 4's completion tracker stores for a tag (``sched_tracker.sv`` line 132), so the ledger records a finished chunk with the wrong state.
+It survived ``signoff-eco2``, and the first ECO's bench caught it only by chance: the core-reset run compared 16 ledger entries drawn at random after the reset, and the first ECO's draw included an entry that rail 4 had finished with the mutated tag.
+The first change compared all 128 entries after the reset of idle rails instead.
+That caught the mutant in the second ECO's bench but not in the base's, where all 128 entries read right after that reset, so no chunk of that exchange had ended on the mutated tag, and the mutant then survived there.
+The second change compares every ledger entry also after the two exchanges that follow the reset, in one of which rail 4 is stalled until it has used all 128 of its tags, so every stored error bit of that rail reaches the ledger and is compared.
+Each row below is a run of ``signoff run --only bench,mutants`` with its own output folder; every bench run passed in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - base, caught of 30 (control of 20)
+     - ``eco1``
+     - ``eco2``
+   * - 16 ledger entries drawn after the reset (``signoff-clean3``, ``signoff-eco1``, ``signoff-eco2``)
+     - 27 (17)
+     - 27 (17)
+     - 26 (18), mutant 29 survives
+   * - all entries after the reset of idle rails (commit 895cc5e)
+     - 26 (17), mutant 29 survives
+     - not run
+     - 27 (18)
+   * - all entries also after the two exchanges that follow (commit cf8a77f)
+     - 27 (17)
+     - 27 (17)
+     - 27 (18)
+
+The survivors left are the base's six places in the base and the first ECO, and five of them in the second, whose bench also catches one condition of the two-writes decision; they change only timing or power, as ``runs/bench-first.rst`` describes.
+The whole sign-offs of both ECOs ran on the earlier bench; the bench change alters no design file, layout or figure of ``runs/signoff.csv``, and the release run signs every revision off again on the new bench.
