@@ -42,3 +42,4 @@ signoff-eco1,2026-12-26,c04e504,sign-off,16,113559,8.7,0,7.4,0,0,71327,whole sig
 signoff-eco2,2026-12-26,c04e504,sign-off,16,113719,0.9,0,7.4,0,0,71327,whole sign-off of the second ECO (signoff run --record on eight cores) on the same base as signoff-eco1: SIGNOFF PASS with 29 checks passed; frozen 192 added 4 removed none moved; eco_cells 192 of 1135; IR 2.66% and 1.81%; mutants 26 of 30 (18 of 20 control) with a new survivor in the stored error bit of rail 4; 81 minutes
 mutants-ledger,2026-12-26,cf8a77f,mutants,16,,,,,,,signoff run --only bench,mutants on each revision after the core-reset run compares every ledger entry: base 27 of 30 (17 of 20 control); eco1 27 (17); eco2 27 (18); mutant 29 (stored error bit of rail 4) caught by core_reset in all three; every bench run passed
 check-ledger,2026-12-26,cf8a77f,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the core-reset run compares every ledger entry: 14 passed 0 failed in 29.4 minutes at four threads beside the first ECO's mutants and a base release trial
+release-trial-base,2026-12-26,2f2d003,sign-off,16,113531,8.1,0,7.4,0,0,71327,signoff run --release on the base configuration (eight cores) on the base rebuilt on the new host at c04e504 with the bench of cf8a77f; a trial of the release bars and not the release run: SIGNOFF PASS with 29 checks passed and record 21 of 21 within 2% of runs/signoff.csv; 82 minutes
