@@ -46,3 +46,4 @@ release-trial-base,2026-12-26,2f2d003,sign-off,16,113531,8.1,0,7.4,0,0,71327,sig
 release-1.0-base,2026-12-27,8398119,sign-off,16,113531,8.1,0,7.4,0,0,71327,release 1.0: make signoff in a fresh clone with build/ linked empty at SIGNOFF_RELEASE=1 on eight cores; base signoff run --release SIGNOFF PASS with 29 checks passed and lock and record 21 of 21; final DEF and netlist equal to signoff-clean3's; own checks and bad cases passed; 87 minutes
 release-1.0-eco1,2026-12-27,8398119,sign-off,16,113559,8.7,0,7.4,0,0,71327,release 1.0 as release-1.0-base: eco1 signoff run --release SIGNOFF PASS with 30 checks passed and record 22 of 22; frozen 28 added 5 resized 4 moved; eco_cells 32 of 1135; equivalence EQUIVALENT; scan shift 16 of 16; idle ratio 4.5%; 81 minutes
 release-1.0-eco2,2026-12-27,8398119,sign-off,16,113719,0.9,0,7.4,0,0,71327,release 1.0 as release-1.0-base: eco2 signoff run --release SIGNOFF PASS with 30 checks passed and record 22 of 22; frozen 192 added 4 removed none moved; eco_cells 192 of 1135; mutants 27 of 30 (18 of 20 control); idle ratio 4.5%; build made ahead by a second make in the same clone; 78 minutes; make signoff ended 31 passed 0 failed after 5 h 9 min
+check-release,2026-12-27,25a7f85,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the release record: 14 passed 0 failed in 25 minutes at four threads
