@@ -1,8 +1,6 @@
-diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 4e3c50d..d514d8e 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -116,7 +116,7 @@ These cases were found by reading the plan, and were then run on the design.
+@@ -116,7 +116,7 @@
       - After a move a rail with two banks needs credit for two chunks at once. A pool of 96 credits at a cost of 64 never covers it, and every rail stops.
       - high
       - A two-bank rail whose credit covers one chunk issues one, taking its banks in turn, and the other destination waits for its next round.
@@ -11,11 +9,9 @@ index 4e3c50d..d514d8e 100644
     * - S5
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
-diff --git a/doc/interface.rst b/doc/interface.rst
-index fa769eb..0b5992d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -229,6 +229,9 @@ Rail engine rules
+@@ -229,6 +229,9 @@
  -----------------
  
  * The rail engine returns its whole credit pool after each rising edge of ``rail_link_up``.
@@ -25,7 +21,7 @@ index fa769eb..0b5992d 100644
  * After ``rail_link_up`` falls it sends no credit return or completion for a descriptor that it accepted before the fall.
  * ``rail_desc_valid`` stays high with the data unchanged until ``rail_desc_ready`` is high.
  * A credit return and a completion may come in the same cycle, on any number of rails.
-@@ -254,8 +257,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
+@@ -254,8 +257,8 @@
       - ID
       - fabric
       - RO
@@ -36,7 +32,7 @@ index fa769eb..0b5992d 100644
     * - 0x004
       - CONTROL
       - fabric
-@@ -273,7 +276,7 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
+@@ -273,7 +276,7 @@
       - fabric
       - RW
       - 4
@@ -45,7 +41,7 @@ index fa769eb..0b5992d 100644
     * - 0x010
       - THRESHOLD
       - fabric
-@@ -364,6 +367,8 @@ Responses
+@@ -364,6 +367,8 @@
       - ERROR, and the access has no effect after the core reset
     * - START outside IDLE and DONE
       - ERROR, nothing changes
@@ -54,11 +50,9 @@ index fa769eb..0b5992d 100644
     * - anything else
       - OKAY
  
-diff --git a/doc/plan.rst b/doc/plan.rst
-index 0ae87e4..7ac5390 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -31,7 +31,7 @@ Parameters and terms
+@@ -31,7 +31,7 @@
       - rank of this node, from the RANK register at start
     * - cost
       - 0 to 255, default 4
@@ -67,7 +61,7 @@ index 0ae87e4..7ac5390 100644
  
  A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
  Each destination has a queue of eight slots.
-@@ -142,7 +142,7 @@ Phase advance
+@@ -142,7 +142,7 @@
  Each rail owns zero, one or two banks (see Rebalancing).
  For rail ``r`` the sequencer keeps:
  
@@ -76,7 +70,7 @@ index 0ae87e4..7ac5390 100644
  * a count of unreserved tags (128 after reset), reserved at the advance and returned when a tag is freed;
  * a count of unreserved output-buffer entries (four after reset), reserved at the advance and returned when the rail's descriptor is accepted.
  
-@@ -153,19 +153,22 @@ The phase advances in a cycle when all of the following hold:
+@@ -153,19 +153,22 @@
  
  * the state is RUN or DRAIN, and at least one descriptor is present in some bank;
  * at least four cycles have passed since the last advance (advances in cycles ``A`` and ``A + 4`` are allowed);
@@ -102,7 +96,7 @@ index 0ae87e4..7ac5390 100644
  
  The phase number is advanced modulo D, and every bank's local index with it.
  
-@@ -220,6 +223,11 @@ Credits and completions
+@@ -220,6 +223,11 @@
  Credit and completion inputs are registered beside their pins on clock leaves that are never gated.
  A credit return adds ``rail_credit_count`` of that rail (0 to 15) to its credit counter.
  
@@ -114,11 +108,9 @@ index 0ae87e4..7ac5390 100644
  A completion carries the tag and a status (see the interface specification).
  A completion whose tag is outstanding on that rail, and not already done, sets the tag's bit in the rail's 128-bit done vector.
  A completion for a tag that is not outstanding, or whose bit is already set, is dropped and counted in DROPPED.
-diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
-index 383d076..966ded8 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
-@@ -275,8 +275,13 @@ package kahala_sched_model_pkg;
+@@ -275,8 +275,13 @@
        return queue[d].size() > 0 && queue[d][0].present <= t;
      endfunction
  
@@ -133,7 +125,7 @@ index 383d076..966ded8 100644
      endfunction
  
      function int need(int r, longint t);
-@@ -314,7 +319,7 @@ package kahala_sched_model_pkg;
+@@ -314,7 +319,7 @@
        read_slot[d] = (read_slot[d] + 1) % SLOTS;
        slot_free_dest.push_back(d);
        slot_free_at.push_back(t + slot_free_delay);
@@ -142,7 +134,7 @@ index 383d076..966ded8 100644
        tags_free[r]--;
        buffers_free[r]--;
      endfunction
-@@ -417,7 +422,7 @@ package kahala_sched_model_pkg;
+@@ -417,7 +422,7 @@
              if (!failing[r]) continue;
              if (holdup[r] < 65535) holdup[r]++;
              blocked_rail = r;
@@ -151,7 +143,7 @@ index 383d076..966ded8 100644
            end
          end
        end
-@@ -599,7 +604,7 @@ package kahala_sched_model_pkg;
+@@ -599,7 +604,7 @@
        info.waited_rail = -1;
        info.waited_for = "";
        released[id] = info;
@@ -160,11 +152,9 @@ index 383d076..966ded8 100644
        tags_free[r]--;
        buffers_free[r]--;
      endfunction
-diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 037c2ad..110e4c2 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
-@@ -55,7 +55,7 @@ module sched_regs #(
+@@ -55,7 +55,7 @@
    localparam logic [9:0] PHASE_WORD      = 10'd10;
    localparam logic [9:0] LINK_WORD       = 10'd11;
  
@@ -172,8 +162,8 @@ index 037c2ad..110e4c2 100644
 +  localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h02, 8'(DESTS_PER_BANK)};
  
    logic        fabric_gclk;
-   logic        fabric_active;
-@@ -101,6 +101,7 @@ module sched_regs #(
+   logic        hreadyout_q;
+@@ -102,6 +102,7 @@
    logic [8:0]  held_address;
    logic [8:0]  held_rank;
    logic [7:0]  held_cost;
@@ -181,7 +171,7 @@ index 037c2ad..110e4c2 100644
    logic [15:0] held_threshold;
    logic        held_rebalance;
  
-@@ -275,6 +276,11 @@ module sched_regs #(
+@@ -289,6 +290,11 @@
      end
    end
  
@@ -193,7 +183,7 @@ index 037c2ad..110e4c2 100644
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -287,6 +293,7 @@ module sched_regs #(
+@@ -301,6 +307,7 @@
      .req_address    (held_address),
      .req_rank       (held_rank),
      .req_cost       (held_cost),
@@ -201,7 +191,7 @@ index 037c2ad..110e4c2 100644
      .req_threshold  (held_threshold),
      .req_rebalance  (held_rebalance),
      .ack            (ack),
-@@ -315,7 +322,7 @@ module sched_regs #(
+@@ -329,7 +336,7 @@
  
    // handshake checks
    bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
@@ -210,11 +200,9 @@ index 037c2ad..110e4c2 100644
  
    req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
      $rose(req_q) |-> !ack_sync);
-diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
-index 91e00bb..d144c0a 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -10,6 +10,7 @@ module sched_regs_core #(
+@@ -10,6 +10,7 @@
    input  logic [8:0]                  req_address,
    input  logic [8:0]                  req_rank,
    input  logic [7:0]                  req_cost,
@@ -222,7 +210,7 @@ index 91e00bb..d144c0a 100644
    input  logic [15:0]                 req_threshold,
    input  logic                        req_rebalance,
    output logic                        ack,
-@@ -50,6 +51,8 @@ module sched_regs_core #(
+@@ -50,6 +51,8 @@
    logic        startable;
    logic        clearing;
    logic        accept_start;
@@ -231,7 +219,7 @@ index 91e00bb..d144c0a 100644
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -83,11 +86,16 @@ module sched_regs_core #(
+@@ -83,11 +86,16 @@
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
    assign startable    = xchg_state == IDLE || xchg_state == DONE;
    assign clearing     = xchg_state == CLEAR;
@@ -249,7 +237,7 @@ index 91e00bb..d144c0a 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        start         <= 1'b0;
-@@ -99,7 +107,7 @@ module sched_regs_core #(
+@@ -99,7 +107,7 @@
        start <= accept_start;
        if (accept_start) begin
          set_rank      <= req_rank;
@@ -258,7 +246,7 @@ index 91e00bb..d144c0a 100644
          set_threshold <= req_threshold;
          set_rebalance <= req_rebalance;
        end
-@@ -163,7 +171,7 @@ module sched_regs_core #(
+@@ -163,7 +171,7 @@
  
    always_ff @(posedge clk) begin
      if (req_edge) begin
@@ -267,11 +255,9 @@ index 91e00bb..d144c0a 100644
      end
    end
  
-diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..8e0c205 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
-@@ -28,6 +28,9 @@ module kahala_sched_tb;
+@@ -28,6 +28,9 @@
    localparam logic [11:0] REG_HOLDUP      = 12'h060;
    localparam logic [11:0] REG_LEDGER      = 12'h800;
  
@@ -281,7 +267,7 @@ index 8af8472..8e0c205 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -157,6 +160,7 @@ module kahala_sched_tb;
+@@ -157,6 +160,7 @@
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -289,7 +275,7 @@ index 8af8472..8e0c205 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -223,6 +227,11 @@ module kahala_sched_tb;
+@@ -223,6 +227,11 @@
      return rng_state;
    endfunction
  
@@ -301,8 +287,6 @@ index 8af8472..8e0c205 100644
    function automatic int rand_below(int n);
      if (n <= 1) return 0;
      return int'(rand32() % n);
-diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index c01169c..5b82bce 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
 @@ -86,6 +86,7 @@
@@ -334,8 +318,6 @@ index c01169c..5b82bce 100644
        fail($sformatf("ID reads %h", ahb_data));
      end else begin
        dests_per_bank = ahb_data[7:0];
-diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..2a7de2c 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -391,7 +373,7 @@ index 9aad52c..2a7de2c 100644
    endtask
  
    // one destination at a time
-@@ -709,7 +716,7 @@
+@@ -708,7 +715,7 @@
      precise = 1;
  
      // reset values
@@ -400,7 +382,7 @@ index 9aad52c..2a7de2c 100644
      foreach (rw_addr[k]) expect_read(rw_addr[k], rw_reset[k], $sformatf("register %h at reset", rw_addr[k]));
      expect_read(REG_START, 0, "START");
      if (ahb_waits != 0) fail($sformatf("a read of START waited %0d cycles", ahb_waits));
-@@ -734,7 +741,7 @@
+@@ -733,7 +740,7 @@
  
      // read-only registers
      expect_write(REG_ID, 32'hFFFF_FFFF, 0, "ID");
@@ -409,7 +391,7 @@ index 9aad52c..2a7de2c 100644
      expect_write(REG_START, 0, 0, "START with bit 0 clear");
      expect_read(REG_STATUS, 0, "STATUS after a START write with bit 0 clear");
      foreach (ro_addr[k]) begin
-@@ -801,6 +808,213 @@
+@@ -800,6 +807,213 @@
      report_latency();
    endtask
  
@@ -623,7 +605,7 @@ index 9aad52c..2a7de2c 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -846,6 +1060,8 @@
+@@ -845,6 +1059,8 @@
      wait (tests_go);
      if (test == "move_pool") begin
        test_move_pool();
@@ -632,7 +614,7 @@ index 9aad52c..2a7de2c 100644
        finish();
      end
    end
-@@ -886,6 +1102,7 @@
+@@ -885,6 +1101,7 @@
      wait (tests_go);
      if (test == "errors") begin
        test_errors();

@@ -43,8 +43,10 @@ for {set bit 1} {$bit < 8} {incr bit} {
 
 # cost 255 refused
 # a START with a cost of 255 is not accepted and ends with ERROR. A new fabric register beside held_cost marks a
-# full cost a fabric cycle after the launch, before the request rises, so the core's accept path gains one gate
-# where it reads the held kind, and the error register takes the case on its own.
+# full cost, so the core's accept path gains one gate where it reads the held kind, and the error register takes
+# the case on its own. The mark follows held_cost on every fabric edge, so it changes at the edge that raises the
+# request. That is safe because the core reads it only after the request's two synchronizer stages, and the
+# fabric-to-core paths are bounded to 800 ps.
 set held_cost0 [find_inst {u_regs.held_cost\[0\]$_DFFE_PP_}]
 set launch_gate [[driver_of [[$held_cost0 findITerm CLK] getNet]] getInst]
 if {![string match ICG* [[$launch_gate getMaster] getName]]} { error "[$held_cost0 getName] is not behind a clock gate" }
@@ -84,8 +86,8 @@ lappend eco_endpoints "[$error_register getName]/D"
 set spares_allowed 1
 set id_read [id_read_net $unit]
 set no_id_read [gate INVx1_ASAP7_75t_R $unit A $id_read]
-set bit_eight [find_inst {u_regs.ahb_hrdata\[8\]$_DFF_P_}]
-set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFF_P_}]
+set bit_eight [find_inst {u_regs.ahb_hrdata\[8\]$_DFFE_PP_}]
+set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFFE_PP_}]
 connect_pin [$bit_eight findITerm D] \
     [beside [gate AND2x2_ASAP7_75t_R $unit A [[$bit_eight findITerm D] getNet] B $no_id_read] $bit_eight]
 connect_pin [$bit_nine findITerm D] \

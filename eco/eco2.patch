@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 032d679..a71988c 100644
 --- a/design.json
 +++ b/design.json
 @@ -69,7 +69,7 @@
@@ -11,11 +9,9 @@ index 032d679..a71988c 100644
      ]
    },
    "spec": "doc/plan.rst",
-diff --git a/doc/interface.rst b/doc/interface.rst
-index fa769eb..0b1def1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -254,8 +254,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
+@@ -254,8 +254,8 @@
       - ID
       - fabric
       - RO
@@ -26,7 +22,7 @@ index fa769eb..0b1def1 100644
     * - 0x004
       - CONTROL
       - fabric
-@@ -322,6 +322,12 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
+@@ -322,6 +322,12 @@
       - RO
       - 0
       - ``[0]`` the core is out of reset as seen by the fabric side
@@ -39,7 +35,7 @@ index fa769eb..0b1def1 100644
     * - 0x040 + 4r
       - CREDIT[r]
       - core
-@@ -346,6 +352,11 @@ While LINK is 1, a write to a read-only register is ignored with an OKAY respons
+@@ -346,6 +352,11 @@
  LEDGER entries for destinations of N or more are unmapped.
  A LEDGER read in CLEAR returns zero at once, because every entry is being cleared to zero and the clear takes longer than the access limit.
  STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.
@@ -51,7 +47,7 @@ index fa769eb..0b1def1 100644
  A core reset returns the core's copies of the settings to the fabric registers' reset values until the next START.
  
  Responses
-@@ -402,3 +413,13 @@ Requests that meet
+@@ -402,3 +413,13 @@
       - the beat is accepted, and DRAIN begins
     * - a move and an advance in one cycle
       - the advance uses the old owner map, the next phase the new one
@@ -65,11 +61,9 @@ index fa769eb..0b1def1 100644
 +     - the START may or may not take effect, with the settings written before it, and its response is lost
 +   * - a fabric reset and a MOVED write in its data phase
 +     - the flags are cleared if the write's request was raised before the reset and are unchanged if it was not, and the response is lost in both cases
-diff --git a/doc/plan.rst b/doc/plan.rst
-index 0ae87e4..c776bff 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -82,7 +82,7 @@ The core domain moves through these states:
+@@ -82,7 +82,7 @@
  START is accepted in IDLE and DONE only.
  In any other state the write of START ends with an ERROR response and changes nothing.
  An accepted START loads the settings, sets the phase to zero, resets the owner map to the rotation (rail ``r`` owns bank ``(s + r) mod 8``), clears the hold-up counts, the move count and the outstanding count, and enters CLEAR.
@@ -78,7 +72,7 @@ index 0ae87e4..c776bff 100644
  
  The outstanding count is the number of descriptors accepted in this exchange less those completed or dropped.
  The exchange is done when ``host_tlast`` has been accepted and the outstanding count is zero.
-@@ -260,6 +260,20 @@ Each move takes two one-bank rails out of the comparison, so with eight rails th
+@@ -260,6 +260,20 @@
  A rail with two banks issues from its original bank in the first slot and from the received bank in the second, so phases stay four cycles long.
  Chunks already issued on the old rail complete there.
  
@@ -99,7 +93,7 @@ index 0ae87e4..c776bff 100644
  Clock gating and idle
  ---------------------
  
-@@ -287,11 +301,20 @@ Clocks and crossings
+@@ -287,11 +301,20 @@
       - AHB-Lite slave and fabric registers
  
  The clocks are asynchronous to each other.
@@ -121,7 +115,7 @@ index 0ae87e4..c776bff 100644
  The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
  
  Resets
-@@ -312,7 +335,7 @@ Its outputs take their reset values at the first of those edges and hold them un
+@@ -312,7 +335,7 @@
       - what it clears
     * - ``core_rst_n``
       - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
@@ -130,7 +124,7 @@ index 0ae87e4..c776bff 100644
     * - ``fabric_rst_n``
       - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
       - the AHB slave and the fabric registers
-@@ -337,11 +360,13 @@ A core reset alone
+@@ -337,11 +360,13 @@
  A fabric reset alone
  --------------------
  
@@ -145,11 +139,9 @@ index 0ae87e4..c776bff 100644
  
  Test and scan
  =============
-diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
-index 383d076..94e4203 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
-@@ -69,6 +69,9 @@ package kahala_sched_model_pkg;
+@@ -69,6 +69,9 @@
      int tag_delay = 7;
      int min_phase = 4;
  
@@ -159,7 +151,7 @@ index 383d076..94e4203 100644
      // ingress steps, in cycles
      int move_delay = 1;
      int written_delay = 3;
-@@ -133,6 +136,8 @@ package kahala_sched_model_pkg;
+@@ -133,6 +136,8 @@
      int     holdup[RAILS];
      int     moves;
      longint move_index[$];
@@ -168,7 +160,7 @@ index 383d076..94e4203 100644
      int     blocked_rail;
      string  blocked_by;
  
-@@ -203,6 +208,7 @@ package kahala_sched_model_pkg;
+@@ -203,6 +208,7 @@
        owned = 0;
        moves = 0;
        move_index.delete();
@@ -176,7 +168,7 @@ index 383d076..94e4203 100644
        blocked_rail = -1;
        blocked_by = "";
        for (int r = 0; r < RAILS; r++) begin
-@@ -214,6 +220,7 @@ package kahala_sched_model_pkg;
+@@ -214,6 +220,7 @@
          tags_free[r] = TAGS;
          buffers_free[r] = BUFFER_ENTRIES;
          holdup[r] = 0;
@@ -184,7 +176,7 @@ index 383d076..94e4203 100644
          credit_at[r].delete();
          credit_amount[r].delete();
          tag_at[r].delete();
-@@ -337,6 +344,8 @@ package kahala_sched_model_pkg;
+@@ -337,6 +344,8 @@
        owner[bank] = low;
        moves++;
        move_index.push_back(advance_count);
@@ -193,7 +185,7 @@ index 383d076..94e4203 100644
        for (int r = 0; r < RAILS; r++) holdup[r] = 0;
      endfunction
  
-@@ -635,6 +644,26 @@ package kahala_sched_model_pkg;
+@@ -635,6 +644,26 @@
        return w;
      endfunction
  
@@ -220,11 +212,9 @@ index 383d076..94e4203 100644
      function logic [31:0] owner_word();
        logic [31:0] w = 0;
        if (!owned) return w;
-diff --git a/rtl/kahala_sched.sv b/rtl/kahala_sched.sv
-index aa6b724..ade5e1c 100644
 --- a/rtl/kahala_sched.sv
 +++ b/rtl/kahala_sched.sv
-@@ -80,6 +80,8 @@ module kahala_sched #(
+@@ -80,6 +80,8 @@
    logic [2:0]      moves;
    logic [16*8-1:0] credit_status;
    logic [16*8-1:0] holdup_status;
@@ -233,7 +223,7 @@ index aa6b724..ade5e1c 100644
  
    // ingress to banks
    logic [7:0]        wq_valid;
-@@ -231,7 +233,9 @@ module kahala_sched #(
+@@ -231,7 +233,9 @@
      .phase            (phase),
      .moves            (moves),
      .credit_status    (credit_status),
@@ -244,7 +234,7 @@ index aa6b724..ade5e1c 100644
    );
  
    sched_crossbar u_crossbar (
-@@ -371,6 +375,8 @@ module kahala_sched #(
+@@ -371,6 +375,8 @@
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -253,11 +243,9 @@ index aa6b724..ade5e1c 100644
      .ledger_rd_req  (ledger_rd_req),
      .ledger_rd_dest (ledger_rd_dest),
      .ledger_rd_ack  (ledger_rd_ack),
-diff --git a/rtl/sched_rebalancer.sv b/rtl/sched_rebalancer.sv
-index e692a40..71efb03 100644
 --- a/rtl/sched_rebalancer.sv
 +++ b/rtl/sched_rebalancer.sv
-@@ -13,7 +13,9 @@ module sched_rebalancer (
+@@ -13,7 +13,9 @@
    output logic [2:0]      move_bank,
    output logic [2:0]      move_to,
    output logic [2:0]      moves,
@@ -268,7 +256,7 @@ index e692a40..71efb03 100644
  );
  
    // one bit for each pair of rails i < j
-@@ -41,6 +43,8 @@ module sched_rebalancer (
+@@ -41,6 +43,8 @@
    logic [2:0]  bank_q;
    logic        moved_q;
  
@@ -277,7 +265,7 @@ index e692a40..71efb03 100644
    // hold-up counts
    // the counts clear a cycle after the move, while no advance is due, so the move drives only the owner map
    always_ff @(posedge clk) begin
-@@ -140,6 +144,22 @@ module sched_rebalancer (
+@@ -140,6 +144,22 @@
  
    assign moves = moves_q;
  
@@ -300,11 +288,9 @@ index e692a40..71efb03 100644
    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(is_max) && $onehot0(is_min));
    assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
  
-diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 037c2ad..fefe343 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
-@@ -36,6 +36,8 @@ module sched_regs #(
+@@ -36,6 +36,8 @@
    input  logic [2:0]                  moves,
    input  logic [16*8-1:0]             credit_status,
    input  logic [16*8-1:0]             holdup_status,
@@ -313,7 +299,7 @@ index 037c2ad..fefe343 100644
  
    output logic                        ledger_rd_req,
    output logic [8:0]                  ledger_rd_dest,
-@@ -54,8 +56,9 @@ module sched_regs #(
+@@ -54,8 +56,9 @@
    localparam logic [9:0] STATUS_WORD     = 10'd6;
    localparam logic [9:0] PHASE_WORD      = 10'd10;
    localparam logic [9:0] LINK_WORD       = 10'd11;
@@ -323,8 +309,8 @@ index 037c2ad..fefe343 100644
 +  localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h03, 8'(DESTS_PER_BANK)};
  
    logic        fabric_gclk;
-   logic        fabric_active;
-@@ -138,10 +141,10 @@ module sched_regs #(
+   logic        hreadyout_q;
+@@ -139,10 +142,10 @@
    assign take        = ahb_hsel && ahb_hready && ahb_htrans[1] && !fabric_rst;
    assign word        = ahb_haddr[11:2];
    assign size_ok     = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
@@ -337,7 +323,7 @@ index 037c2ad..fefe343 100644
    assign launch      = take && size_ok && crossing && link_up;
  
    // settings after a write in its data phase
-@@ -183,7 +186,7 @@ module sched_regs #(
+@@ -189,7 +192,7 @@
        if (!link_up) begin
          hresp_next = 1'b1;
          arm_next   = 1'b0;
@@ -346,7 +332,7 @@ index 037c2ad..fefe343 100644
          hreadyout_next = 1'b1;
          arm_next       = 1'b0;
        end else if (!ack_sync) begin
-@@ -269,12 +272,22 @@ module sched_regs #(
+@@ -283,12 +286,22 @@
        held_ledger    <= word[9];
        held_address   <= word[8:0];
        held_rank      <= rank_next;
@@ -370,7 +356,7 @@ index 037c2ad..fefe343 100644
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -307,6 +320,8 @@ module sched_regs #(
+@@ -321,6 +334,8 @@
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -379,11 +365,9 @@ index 037c2ad..fefe343 100644
      .ledger_rd_req  (ledger_rd_req),
      .ledger_rd_dest (ledger_rd_dest),
      .ledger_rd_ack  (ledger_rd_ack),
-diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
-index 91e00bb..2cea32d 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -32,6 +32,8 @@ module sched_regs_core #(
+@@ -32,6 +32,8 @@
    input  logic [2:0]                  moves,
    input  logic [16*8-1:0]             credit_status,
    input  logic [16*8-1:0]             holdup_status,
@@ -392,7 +376,7 @@ index 91e00bb..2cea32d 100644
  
    output logic                        ledger_rd_req,
    output logic [8:0]                  ledger_rd_dest,
-@@ -50,6 +52,8 @@ module sched_regs_core #(
+@@ -50,6 +52,8 @@
    logic        startable;
    logic        clearing;
    logic        accept_start;
@@ -401,7 +385,7 @@ index 91e00bb..2cea32d 100644
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -81,9 +85,11 @@ module sched_regs_core #(
+@@ -81,9 +85,11 @@
  
    // decisions at the request edge
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
@@ -414,7 +398,7 @@ index 91e00bb..2cea32d 100644
    assign ledger_go    = req_edge && req_ledger && !clearing;
    assign quick_answer = req_start || (req_ledger && clearing);
  
-@@ -131,6 +137,20 @@ module sched_regs_core #(
+@@ -131,6 +137,20 @@
  
    assign ledger_rd_dest = access_address_q;
  
@@ -435,7 +419,7 @@ index 91e00bb..2cea32d 100644
    // status sample
    assign status_index = access_address_q[2:0];
  
-@@ -149,6 +169,7 @@ module sched_regs_core #(
+@@ -149,6 +169,7 @@
          4'd8:    status_word = {dropped_desc, dropped_cpl};
          4'd9:    status_word = owner_status;
          4'd10:   status_word = 32'(phase);
@@ -443,7 +427,7 @@ index 91e00bb..2cea32d 100644
          default: status_word = 32'd0;
        endcase
      end
-@@ -163,7 +184,7 @@ module sched_regs_core #(
+@@ -163,7 +184,7 @@
  
    always_ff @(posedge clk) begin
      if (req_edge) begin
@@ -452,11 +436,9 @@ index 91e00bb..2cea32d 100644
      end
    end
  
-diff --git a/rtl/sched_sequencer.sv b/rtl/sched_sequencer.sv
-index cddd55b..37871bb 100644
 --- a/rtl/sched_sequencer.sv
 +++ b/rtl/sched_sequencer.sv
-@@ -47,7 +47,9 @@ module sched_sequencer #(
+@@ -47,7 +47,9 @@
    output logic [LW-1:0]   phase,
    output logic [2:0]      moves,
    output logic [16*8-1:0] credit_status,
@@ -467,7 +449,7 @@ index cddd55b..37871bb 100644
  );
  
    localparam logic [2:0] IDLE  = 3'd0;
-@@ -114,7 +116,8 @@ module sched_sequencer #(
+@@ -114,7 +116,8 @@
  
    // clock gate
    // credits, tags, entries and the exchange state stay on the free clock because their inputs have no ready
@@ -477,7 +459,7 @@ index cddd55b..37871bb 100644
  
    sched_clock_gate u_clock_gate (
      .clk     (clk),
-@@ -409,7 +412,9 @@ module sched_sequencer #(
+@@ -409,7 +412,9 @@
      .move_bank     (moved_bank),
      .move_to       (move_to),
      .moves         (moves),
@@ -488,11 +470,9 @@ index cddd55b..37871bb 100644
    );
  
    // invariants
-diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..5d9b712 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
-@@ -24,10 +24,14 @@ module kahala_sched_tb;
+@@ -24,10 +24,14 @@
    localparam logic [11:0] REG_OWNER       = 12'h024;
    localparam logic [11:0] REG_PHASE       = 12'h028;
    localparam logic [11:0] REG_LINK        = 12'h02C;
@@ -507,7 +487,7 @@ index 8af8472..5d9b712 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -36,6 +40,7 @@ module kahala_sched_tb;
+@@ -36,6 +40,7 @@
    real   period_ns;
    real   fabric_phase_ns;
    string test;
@@ -515,7 +495,7 @@ index 8af8472..5d9b712 100644
    int    seed;
    real   watchdog_ns;
    bit    trace;
-@@ -157,6 +162,7 @@ module kahala_sched_tb;
+@@ -157,6 +162,7 @@
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -523,7 +503,7 @@ index 8af8472..5d9b712 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -208,6 +214,7 @@ module kahala_sched_tb;
+@@ -208,6 +214,7 @@
    logic [31:0] bus_wdata;
    logic [31:0] bus_wdata2;
    bit          tests_go = 0;
@@ -531,7 +511,7 @@ index 8af8472..5d9b712 100644
  
    // fabric register copies
    logic [31:0] set_control;
-@@ -242,6 +249,14 @@ module kahala_sched_tb;
+@@ -242,6 +249,14 @@
      $display("note at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
    endfunction
  
@@ -546,7 +526,7 @@ index 8af8472..5d9b712 100644
    `include "kahala_sched_tb_tasks.svh"
    `include "kahala_sched_tb_tests.svh"
  
-@@ -326,6 +341,14 @@ module kahala_sched_tb;
+@@ -326,6 +341,14 @@
    // main sequence
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -561,7 +541,7 @@ index 8af8472..5d9b712 100644
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
      trace = $test$plusargs("trace");
-@@ -353,14 +376,12 @@ module kahala_sched_tb;
+@@ -353,14 +376,12 @@
        for (int r = 0; r < 8; r++) engine_grant_delay[r] = 3000;
      end
      power_on();
@@ -582,8 +562,6 @@ index 8af8472..5d9b712 100644
    end
  
  endmodule
-diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index c01169c..47ccf60 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
 @@ -1,5 +1,14 @@
@@ -641,11 +619,9 @@ index c01169c..47ccf60 100644
        fail($sformatf("ID reads %h", ahb_data));
      end else begin
        dests_per_bank = ahb_data[7:0];
-diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 9aad52c..9be224c 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
-@@ -465,6 +465,11 @@
+@@ -464,6 +464,11 @@
      int rank;
      int cost;
      logic [2:0] state;
@@ -657,7 +633,7 @@ index 9aad52c..9be224c 100644
      precise = 0;
  
      // fabric reset in mid-traffic
-@@ -584,6 +589,55 @@
+@@ -583,6 +588,55 @@
          stream_allowed = 0;
        end
      end
@@ -713,7 +689,7 @@ index 9aad52c..9be224c 100644
    endtask
  
    logic [11:0] core_words[7] = '{REG_START, REG_STATUS, REG_OUTSTANDING, REG_OWNER, REG_CREDIT, REG_HOLDUP + 12'h4, REG_LEDGER + 12'h10};
-@@ -709,11 +763,12 @@
+@@ -708,11 +762,12 @@
      precise = 1;
  
      // reset values
@@ -727,7 +703,7 @@ index 9aad52c..9be224c 100644
      for (int r = 0; r < 8; r++) begin
        expect_read(REG_CREDIT + 4 * r, 0, $sformatf("CREDIT[%0d] at reset", r));
        expect_read(REG_HOLDUP + 4 * r, 0, $sformatf("HOLDUP[%0d] at reset", r));
-@@ -734,13 +789,15 @@
+@@ -733,13 +788,15 @@
  
      // read-only registers
      expect_write(REG_ID, 32'hFFFF_FFFF, 0, "ID");
@@ -744,7 +720,7 @@ index 9aad52c..9be224c 100644
      for (int r = 0; r < 8; r++) begin
        expect_write(REG_CREDIT + 4 * r, 32'hFFFF_FFFF, 0, "CREDIT");
        expect_read(REG_CREDIT + 4 * r, 0, $sformatf("CREDIT[%0d] after a write", r));
-@@ -749,7 +806,7 @@
+@@ -748,7 +805,7 @@
      end
  
      // unmapped addresses, with the ledger entries past N
@@ -753,7 +729,7 @@ index 9aad52c..9be224c 100644
        if (addr >= 'h040 && addr < 'h080 || addr >= 'h800 && addr < 'h800 + 4 * ranks) continue;
        if (addr % 32 == 0) expect_write(addr, 32'hFFFF_FFFF, 0, "an unmapped address");
        expect_read(addr, 0, $sformatf("unmapped address %h", addr));
-@@ -801,6 +858,226 @@
+@@ -800,6 +857,226 @@
      report_latency();
    endtask
  
@@ -980,7 +956,7 @@ index 9aad52c..9be224c 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -897,3 +1174,12 @@
+@@ -896,3 +1173,12 @@
        finish();
      end
    end

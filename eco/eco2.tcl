@@ -55,7 +55,7 @@ set bit_three [true_net $held_bit_three]
 set not_start_write [gate OR2x2_ASAP7_75t_R $unit A $bit_three B $start_complement]
 set start_write [gate NOR2x1_ASAP7_75t_R $unit A $bit_three B $start_complement]
 redirect_loads $start_complement 1 {u_regs.u_core.start* u_regs.u_core.set_* u_regs.u_core.response_error* \
-    u_regs.ahb_hreadyout* u_regs.ahb_hresp* u_regs.arm_q* u_regs.req_q*} $start_write $not_start_write
+    u_regs.hreadyout_q* u_regs.ahb_hresp* u_regs.arm_q* u_regs.req_q*} $start_write $not_start_write
 set held_write [gate INVx1_ASAP7_75t_R $unit A $start_complement]
 
 # clear mask
@@ -182,7 +182,7 @@ for {set bit 0} {$bit < $flag_count} {incr bit} {
 # identification
 # version 3 in ID[15:8]: a read of word 0 sets read data bit 9 beside bit 8
 set id_read [id_read_net $unit]
-set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFF_P_}]
+set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFFE_PP_}]
 connect_pin [$bit_nine findITerm D] \
     [beside [gate OR2x2_ASAP7_75t_R $unit A [[$bit_nine findITerm D] getNet] B $id_read] $bit_nine]
 lappend eco_endpoints "[$bit_nine getName]/D"

@@ -57,6 +57,7 @@ module sched_ingress #(
   logic         hold_load;
   logic         hold_valid_next;
   logic         in_valid_next;
+  logic         ready_q;
   logic         ready_next;
 
   // write queues, entry 0 at the head
@@ -78,7 +79,7 @@ module sched_ingress #(
 
   // unit clock gate
   always_comb begin
-    work = valid_seen || host_tready || in_valid || hold_valid;
+    work = valid_seen || (stream_open && !closed) || ready_q || in_valid || hold_valid;
     for (int b = 0; b < 8; b++) begin
       work = work || occ[b] != 3'd0;
     end
@@ -92,7 +93,7 @@ module sched_ingress #(
   );
 
   // the stream stays closed from the last beat until the exchange leaves RUN
-  assign closed_next = stream_open && (closed || (host_tvalid && host_tready && host_tlast));
+  assign closed_next = stream_open && (closed || (host_tvalid && ready_q && host_tlast));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,33 +148,34 @@ module sched_ingress #(
   assign hold_moved = move && hold_valid;
 
   // skid buffer
-  assign hold_load       = host_tready && in_valid && !in_moved;
+  assign hold_load       = ready_q && in_valid && !in_moved;
   assign hold_valid_next = hold_load || (hold_valid && !hold_moved);
-  assign in_valid_next   = host_tready ? host_tvalid : in_valid && !in_moved;
+  assign in_valid_next   = ready_q ? host_tvalid : in_valid && !in_moved;
 
-  // ready is raised only while the host shows a beat, so the unit can sleep
-  // between bursts, and only when the skid entry can take the beat in flight
+  // ready only when the skid entry can take the beat in flight
   assign ready_next = stream_open
                    && !closed_next
-                   && host_tvalid
-                   && (host_tready ? !hold_valid_next : !(hold_valid_next && in_valid_next));
+                   && (ready_q ? !hold_valid_next : !(hold_valid_next && in_valid_next));
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      host_tready <= 1'b0;
+      ready_q     <= 1'b0;
       in_valid    <= 1'b0;
       in_new      <= 1'b0;
       hold_valid  <= 1'b0;
     end else begin
-      host_tready <= ready_next;
+      ready_q     <= ready_next;
       in_valid    <= in_valid_next;
-      in_new      <= host_tready && host_tvalid;
+      in_new      <= ready_q && host_tvalid;
       hold_valid  <= hold_valid_next;
     end
   end
 
+  // the port closes in the cycle that ends with the first in-reset edge, which the register alone would miss
+  assign host_tready = ready_q && !rst;
+
   always_ff @(posedge gclk) begin
-    if (host_tready) begin
+    if (ready_q) begin
       in_data <= host_tdata;
       in_keep <= host_tkeep;
       in_last <= host_tlast;

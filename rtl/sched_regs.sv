@@ -58,6 +58,7 @@ module sched_regs #(
   localparam logic [31:0] ID_VALUE = {16'h4B53, 8'h01, 8'(DESTS_PER_BANK)};
 
   logic        fabric_gclk;
+  logic        hreadyout_q;
   logic        fabric_active;
   logic        settle_q;
 
@@ -111,7 +112,7 @@ module sched_regs #(
 
   // fabric clock gate
   // the synchronizers stay on the free clock, so link and acknowledge are current when the gate opens
-  assign fabric_active = fabric_rst || ahb_hsel || arm_q || req_q || !ahb_hreadyout || ahb_hresp || settle_q;
+  assign fabric_active = fabric_rst || ahb_hsel || arm_q || req_q || !hreadyout_q || ahb_hresp || settle_q;
 
   sched_clock_gate u_fabric_gate (
     .clk     (fabric_clk),
@@ -173,8 +174,13 @@ module sched_regs #(
     req_next       = req_q;
 
     // second cycle of an error
-    if (ahb_hresp && !ahb_hreadyout) begin
+    if (ahb_hresp && !hreadyout_q) begin
       hresp_next = 1'b1;
+    end
+
+    // data phase held over a fabric reset
+    if (!hreadyout_q && !ahb_hresp && !arm_q && !req_q) begin
+      hrdata_next = ahb_hrdata;
     end
 
     // core access waiting to raise its request
@@ -222,9 +228,8 @@ module sched_regs #(
 
   always_ff @(posedge fabric_gclk) begin
     if (fabric_rst) begin
-      ahb_hreadyout     <= 1'b0;
+      hreadyout_q       <= 1'b0;
       ahb_hresp         <= 1'b0;
-      ahb_hrdata        <= 32'd0;
       arm_q             <= 1'b0;
       req_q             <= 1'b0;
       settle_q          <= 1'b0;
@@ -233,16 +238,25 @@ module sched_regs #(
       write_cost_q      <= 1'b0;
       write_threshold_q <= 1'b0;
     end else begin
-      ahb_hreadyout     <= hreadyout_next;
+      hreadyout_q       <= hreadyout_next;
       ahb_hresp         <= hresp_next;
-      ahb_hrdata        <= hrdata_next;
       arm_q             <= arm_next;
       req_q             <= req_next;
-      settle_q          <= ahb_hsel || arm_q || req_q || !ahb_hreadyout || ahb_hresp;
+      settle_q          <= ahb_hsel || arm_q || req_q || !hreadyout_q || ahb_hresp;
       write_control_q   <= take && size_ok && ahb_hwrite && word == CONTROL_WORD;
       write_rank_q      <= take && size_ok && ahb_hwrite && word == RANK_WORD;
       write_cost_q      <= take && size_ok && ahb_hwrite && word == CHUNK_COST_WORD;
       write_threshold_q <= take && size_ok && ahb_hwrite && word == THRESHOLD_WORD;
+    end
+  end
+
+  // the port closes in the cycle that ends with the first in-reset edge, which the register alone would miss
+  assign ahb_hreadyout = hreadyout_q && !fabric_rst;
+
+  // read data keeps its value through a fabric reset, for the data phase that waits over it
+  always_ff @(posedge fabric_gclk) begin
+    if (!fabric_rst) begin
+      ahb_hrdata <= hrdata_next;
     end
   end
 
