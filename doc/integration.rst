@@ -33,7 +33,7 @@ Every view is built from the repository, and ``make handoff`` gathers them for e
      - one cell each, written in a session of its own corner from the functional constraints with the input driver left out
    * - constraints
      - ``kahala_sched_func.sdc``, ``kahala_sched_shift.sdc``
-     - each mode's constraints as timed on the final layout, with the port budgets referred to the register at the mean clock arrival
+     - each mode's constraints as signed off, with the port budgets resolved at the final layout's mean clock arrival; the functional file holds ``scan_en`` and ``scan_mode`` at 0 and carries no other exception than the signed-off ones
 
 The timing models leave out every path exception with a ``-to`` or ``-through`` point, which here are the delay limits and hold exceptions between the two clocks; these paths lie inside the block and do not reach its ports.
 The three macro views are typical only, so every path through a macro is an estimate at the slow and fast corners.

@@ -35,12 +35,6 @@ foreach scene [timing_scenes] {
 }
 read_mode_constraints
 
-# both modes' constraints as timed on this layout, with the port budgets at its own mean clock arrival
-write_sdc $final_dir/${top}_func.sdc
-set_mode shift
-write_sdc $final_dir/${top}_shift.sdc
-set_mode func
-
 set instances [llength [$block getInsts]]
 set lines [list "instances $instances, of which [expr {$instances - $physical_count}] are logic, clock and repair cells" \
     {*}[timing_lines] {*}[integration_lines]]
@@ -51,3 +45,13 @@ foreach corner $corners {
 foreach scene [timing_scenes] {
     report_checks -path_delay min -scenes $scene -format end -group_path_count 5 >> $build_dir/final.rpt
 }
+
+# hand-off constraints of both modes, with the port budgets at this layout's mean clock arrival
+# the functional file holds scan enable at 0 again and drops the flow's setup exception on it, so that it is the
+# functional constraints as signed off
+set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
+write_sdc $final_dir/${top}_func.sdc
+set_mode shift
+write_sdc $final_dir/${top}_shift.sdc
+set_mode func
