@@ -55,7 +55,7 @@ reason = "request, acknowledge and link state of the four-phase handshake betwee
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_*"]
-reason = "the fabric holds kind, address and settings stable from before it raises the request until it sees the acknowledge; the core takes them on the synchronized request edge"
+reason = "the fabric holds kind, address and settings stable from before it raises the request until it sees the acknowledge, except the first ECO's full-cost mark and the second ECO's MOVED clear mask, which change at the edge that raises the request; the core takes every held field only after the request has passed its two synchronizer stages, and the fabric-to-core paths are bounded to 800 ps"
 
 [[crossing]]
 scheme = "qualified"
