@@ -222,13 +222,15 @@ Completion word
      - ignored
 
 Credit and completion inputs are taken in each cycle in which their valid bit is high.
-They have no ready, and are never refused while ``rail_link_up`` is high.
+They have no ready, and are never refused while ``rail_link_up`` is high, except at the first in-reset edge of a core reset, where ``rail_link_up`` still reads 1 and they are ignored with the rest of the core's state.
+Nothing is lost there, because the rail engine returns its whole pool after the next rise of ``rail_link_up`` and the reset abandons the exchange.
 While ``rail_link_up`` is low they are ignored.
 
 Rail engine rules
 -----------------
 
 * The rail engine returns its whole credit pool after each rising edge of ``rail_link_up``.
+* Each pool must be at least ``cost`` credits, because a rail whose credit never covers one chunk holds every phase in which it has a chunk to issue.
 * After ``rail_link_up`` falls it sends no credit return or completion for a descriptor that it accepted before the fall.
 * ``rail_desc_valid`` stays high with the data unchanged until ``rail_desc_ready`` is high.
 * A credit return and a completion may come in the same cycle, on any number of rails.
@@ -285,7 +287,7 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses 
      - core
      - WO
      -
-     - a write with ``[0]`` set starts an exchange with the four settings above; a write with ``[0]`` clear does nothing; reads return 0
+     - a write with ``[0]`` set starts an exchange with the four settings above; a write with ``[0]`` clear does nothing and answers OKAY in every state; reads return 0
    * - 0x018
      - STATUS
      - core
@@ -320,7 +322,7 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses 
      - LINK
      - fabric
      - RO
-     - 0
+     - 0 while the core is in reset
      - ``[0]`` the core is out of reset as seen by the fabric side
    * - 0x040 + 4r
      - CREDIT[r]
@@ -346,6 +348,9 @@ While LINK is 1, a write to a read-only register is ignored with an OKAY respons
 LEDGER entries for destinations of N or more are unmapped.
 A LEDGER read in CLEAR returns zero at once, because every entry is being cleared to zero and the clear takes longer than the access limit.
 STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.
+A read of a core register returns every field as it stood in one core cycle, the cycle after the core acts on the read.
+A beat accepted in cycle t counts in OUTSTANDING and DROPPED ``[31:16]`` from cycle t + 3, and a completion that arrives in cycle t and is dropped counts in DROPPED ``[15:0]`` from t + 4.
+OUTSTANDING falls two cycles after a tag is freed, which is from t + 7 after an uncontended completion in cycle t.
 A core reset returns the core's copies of the settings to the fabric registers' reset values until the next START.
 
 Responses
@@ -362,12 +367,13 @@ Responses
      - ERROR at once
    * - a core access during which LINK falls, or in whose last cycle it falls
      - ERROR, and the access has no effect after the core reset
-   * - START outside IDLE and DONE
+   * - START with ``[0]`` set outside IDLE and DONE
      - ERROR, nothing changes
    * - anything else
      - OKAY
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+The slave keeps no state through a fabric reset, so an ERROR response whose second cycle would end at the first in-reset edge is cut, and its transfer ends OKAY after the reset.
 ``ahb_hrdata`` is zero for every access that is not a read with an OKAY response.
 
 Requests that meet
@@ -389,7 +395,7 @@ Requests that meet
    * - two completions for one destination, on one rail or two
      - both counted, in either order
    * - two completions for one tag
-     - the second is dropped if the first is still done and not yet freed; once freed, the tag is free and a second completion is dropped as not outstanding
+     - the second is dropped if it arrives no more than five cycles after the first; a later one can complete a new descriptor that has been given the tag, so a rail engine sends one completion for each descriptor
    * - a credit return and a debit on one rail in one cycle
      - both applied
    * - a tag freed and a tag reserved in one cycle
@@ -398,6 +404,8 @@ Requests that meet
      - the read takes the next slot and sees every update written before that slot
    * - START and a completion of the previous exchange
      - impossible: START is refused until the outstanding count is zero
+   * - START and a completion that is dropped
+     - one that arrives in the cycle in which the core acts on START, or later, counts in the new DROPPED; an earlier one is cleared
    * - ``host_tlast`` in a beat with no lane present
      - the beat is accepted, and DRAIN begins
    * - a move and an advance in one cycle

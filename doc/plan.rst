@@ -68,9 +68,9 @@ The core domain moves through these states:
      - START is accepted
    * - CLEAR
      - low
-     - every ledger entry has been written with zero (64 cycles)
+     - every ledger entry has been written with zero (64 cycles), and ``host_tready`` can first be high 69 cycles after the core acts on START
    * - RUN
-     - high while the write queues have room
+     - high whenever the write queues and the skid buffer have room, whatever ``host_tvalid`` did in the cycle before
      - a beat with ``host_tlast`` is accepted
    * - DRAIN
      - low
@@ -80,7 +80,7 @@ The core domain moves through these states:
      - START is accepted
 
 START is accepted in IDLE and DONE only.
-In any other state the write of START ends with an ERROR response and changes nothing.
+In any other state a write of START with ``[0]`` set ends with an ERROR response and changes nothing.
 An accepted START loads the settings, sets the phase to zero, resets the owner map to the rotation (rail ``r`` owns bank ``(s + r) mod 8``), clears the hold-up counts, the move count and the outstanding count, and enters CLEAR.
 Credit counters, tags and the rails' output buffers are not touched by START.
 
@@ -102,7 +102,7 @@ Its destination is the field DEST (see the interface specification).
 A descriptor whose destination is N or more is dropped and counted in DROPPED, and counts as completed for the outstanding count.
 At D = 16 destinations 128 to 511 are out of range.
 
-The beat first enters a two-entry skid buffer, so that ``host_tready`` is a register output.
+The beat first enters a two-entry skid buffer, so that ``host_tready`` is driven from registers.
 It then moves into per-bank write queues of four entries, and only when every bank that it writes has room for all its lanes to that bank.
 Beats move in the order in which they were accepted, one per cycle, and a beat accepted in cycle t moves in cycle t + 1 at the earliest.
 The room is counted before the writes of the same cycle.
@@ -208,7 +208,7 @@ Each rail has an output buffer of four entries, the first of which is the output
 A descriptor is accepted in each cycle in which valid and ready are both high, and the next one is valid in the following cycle.
 Valid, once high, stays high with the data unchanged until accepted.
 Four entries keep every phase at four cycles when a rail owns two banks.
-Such a rail, with ready always high, issues two chunks in two phases of every three and one in the third: the entries of one phase are accepted in cycles 5 and 6, and the second is free for an advance only from cycle 9, after the advance in cycle 8, which then issues one chunk by the turn rule above.
+Such a rail, with ready always high, issues eight chunks in every five phases (2, 2, 1, 2, 1), because an entry accepted in cycle 5 or 6 of its phase is free for an advance only 3 cycles later, and a phase with one free entry issues one chunk by the turn rule above.
 The rails with one bank keep their rate of one chunk every four cycles.
 
 When the descriptor enters the output buffer the rail allocates it the lowest-numbered free tag, writes the tag into field TAG of the descriptor, and writes the descriptor's first 64 bits into the rail's outstanding table at that tag.
@@ -226,6 +226,7 @@ A completion for a tag that is not outstanding, or whose bit is already set, is 
 
 Each rail's drain takes done tags, lowest first, reads the entry from the outstanding table, sends a ledger update to the destination's bank, and frees the tag once the ledger has written the update.
 The tag then returns to the rail's free pool and to the sequencer's unreserved count, and the outstanding count falls by one.
+When completions or ledger reads compete, the cycle in which a done tag returns is free.
 
 Ledger
 ------
@@ -250,7 +251,7 @@ Rebalancing
 A rail's hold-up count is the number of cycles in which an advance was due (the first two conditions of the advance held) but did not happen, and that rail had a need of at least 1 and failed its credit, tag or buffer compare.
 Hold-up counts are 16 bits and saturate.
 
-When CONTROL.REBALANCE is set, at each advance, and while fewer than four moves have been made in the exchange, the sequencer compares the hold-up counts of the rails that own exactly one bank.
+When CONTROL.REBALANCE is set, at each advance, and while fewer than four moves have been made in the exchange, the sequencer compares the hold-up counts of the rails that own exactly one bank, as they stand in the cycle of the advance, which include a hold-up in the cycle before it.
 When the highest exceeds the lowest by more than THRESHOLD, the bank of the rail with the highest count (the lowest-numbered rail on a tie) moves to the rail with the lowest count (again the lowest-numbered on a tie), and every hold-up count clears.
 The move takes effect for the phase after that advance.
 
@@ -290,6 +291,9 @@ The clocks are asynchronous to each other.
 Each core-side access from the AHB slave (a START, or a read of a core register or the ledger) crosses by one four-phase request and acknowledge with two-flop synchronizers.
 The fabric side holds the request's kind, address and settings stable from before it raises the request until it sees the acknowledge, and the core side takes them only from its synchronized request.
 The core side holds its response stable from before it raises the acknowledge until it sees the request fall.
+The fabric side raises the request at the end of the first fabric cycle of the access's data phase, when the acknowledge of the previous access has already fallen.
+The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third.
+In silicon the first stage may resolve a cycle late, so this cycle is exact only in simulation.
 A request that is already high when the core leaves reset is not taken, so an access from before a core reset never acts after it.
 
 The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
@@ -301,8 +305,9 @@ Resets
 Each passes through a two-flop synchronizer with no asynchronous clear in its own domain, so both assertion and release reach every flop at a defined edge, and all logic uses synchronous reset.
 In ``scan_mode`` the synchronizers are bypassed from the reset pins.
 
-The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises.
-Its outputs take their reset values at the first of those edges and hold them until the last.
+The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises, and these are its in-reset edges.
+``host_tready`` (core domain) and ``ahb_hreadyout`` (fabric domain) are low in the cycle that ends with the first in-reset edge, so neither port accepts a transfer at that edge.
+Every other output takes its reset value at that edge and holds it until the last.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +320,7 @@ Its outputs take their reset values at the first of those edges and hold them un
      - every core register, credit counters, tags, queues, buffers and the exchange state
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
-     - the AHB slave and the fabric registers
+     - the AHB slave and the fabric registers except LINK
 
 The core minimum covers its synchronizer (3 cycles), the clock gates' enable latch (1), the reset pipeline (1), and the fabric side seeing the core go down through its own synchronizer (3 fabric cycles).
 The fabric minimum covers its synchronizer (3 fabric cycles) and the core side seeing the request fall and dropping its acknowledge (4 core cycles), so that no handshake is left half done.
@@ -324,7 +329,7 @@ A core reset alone
 ------------------
 
 * ``host_tready``, ``rail_desc_valid`` and ``rail_link_up`` are low.
-* Credit returns and completions are ignored.
+* Credit returns and completions are ignored from the first in-reset edge on, as Completion word in the interface specification states.
 * AHB accesses to core registers end with an ERROR response.
 * After it, the core is in IDLE, every credit counter is zero, every tag is free and every buffer is empty.
   ``rail_link_up`` rises in the cycle after the reset ends.
@@ -338,9 +343,11 @@ A fabric reset alone
 --------------------
 
 * The core keeps its settings, and traffic continues.
-* ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer started then waits in its address phase and is taken once the reset ends.
-* The fabric registers return to their reset values.
-* A START that the core has already taken when the fabric reset begins completes in the core, and its response is lost.
+* ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer presented then, including in the cycle that ends with the first in-reset edge, waits in its address phase and is taken when the reset ends.
+* A transfer whose data phase is in progress at the first in-reset edge waits through the reset and then ends OKAY, even one that was ending with ERROR (see Responses in the interface specification).
+  A read returns the data that it read before the reset, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
+* The fabric registers return to their reset values, except LINK, which is not reset and keeps following the core.
+* A START that the core has already taken when the fabric reset begins completes in the core, and the core's answer is lost.
   A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
 
 Test and scan
