@@ -3,7 +3,7 @@ Kahala-SCHED interface
 ==========================
 
 This is what is seen at the ports and registers of ``kahala_sched``.
-Behaviour inside the block is in the plan (``doc/plan.rst``), whose terms are used here.
+Behaviour inside the block is in the plan (Kahala-SCHED plan), whose terms are used here.
 
 Ports
 =====

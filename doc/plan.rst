@@ -6,7 +6,7 @@ Kahala-SCHED is the all-to-all exchange scheduler of an eight-rail NIC.
 Host DMA posts 128-bit chunk descriptors into per-destination queues, a phase sequencer releases one chunk per bank per phase in a shifted-permutation order, an 8x8 crossbar carries the chunks to the eight rail ports, and a completion tracker retires them into a per-destination ledger.
 The block is one flat level, ``kahala_sched``, in ASAP7 at 1.25 GHz.
 This document is the specification.
-Ports and registers are listed in the interface specification (``doc/interface.rst``), and the review cases are kept in ``doc/design_review.rst``.
+Ports and registers are listed in the interface specification (Kahala-SCHED interface), and the review cases are kept in the Kahala-SCHED design review.
 
 Parameters and terms
 ====================
@@ -266,6 +266,7 @@ Clock gating and idle
 
 Each bank, the ingress, the crossbar, each rail, the tracker, the ledgers and the sequencer have a clock gate within one tree level of the core clock root.
 A gate is open while its unit holds work, and a cycle after the never-gated input registers see new work.
+The ingress gate is also open while the host stream is open in RUN, so that ``host_tready`` can rise without a beat.
 Every gate's enable is ORed with its domain's reset, so that the synchronous reset reaches gated flops.
 Every gate's test enable is ``scan_en``.
 With every rail idle, only the trunk, the gates' clock pins, the input registers and the always-on control toggle.
@@ -307,7 +308,7 @@ In ``scan_mode`` the synchronizers are bypassed from the reset pins.
 
 The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises, and these are its in-reset edges.
 ``host_tready`` (core domain) and ``ahb_hreadyout`` (fabric domain) are low in the cycle that ends with the first in-reset edge, so neither port accepts a transfer at that edge.
-Every other output takes its reset value at that edge and holds it until the last.
+Every other output except ``ahb_hrdata`` takes its reset value at that edge and holds it until the last, and ``ahb_hrdata`` keeps its value through a fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +346,7 @@ A fabric reset alone
 * The core keeps its settings, and traffic continues.
 * ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer presented then, including in the cycle that ends with the first in-reset edge, waits in its address phase and is taken when the reset ends.
 * A transfer whose data phase is in progress at the first in-reset edge waits through the reset and then ends OKAY, even one that was ending with ERROR (see Responses in the interface specification).
-  A read returns the data that it read before the reset, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
+  A read of a fabric register returns the data that it read before the reset, a read of a core register or the ledger returns zero, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
 * The fabric registers return to their reset values, except LINK, which is not reset and keeps following the core.
 * A START that the core has already taken when the fabric reset begins completes in the core, and the core's answer is lost.
   A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
