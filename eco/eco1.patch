@@ -1,6 +1,8 @@
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+index 4fb03aa..37805c4 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -116,7 +116,7 @@
+@@ -116,7 +116,7 @@ These cases were found by reading the plan, and were then run on the design.
       - After a move a rail with two banks needs credit for two chunks at once. A pool of 96 credits at a cost of 64 never covers it, and every rail stops.
       - high
       - A two-bank rail whose credit covers one chunk issues one, taking its banks in turn, and the other destination waits for its next round.
@@ -9,19 +11,22 @@
     * - S5
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
+diff --git a/doc/interface.rst b/doc/interface.rst
+index f1d598c..7eaf1e1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -229,6 +229,9 @@
+@@ -230,7 +230,9 @@ Rail engine rules
  -----------------
  
  * The rail engine returns its whole credit pool after each rising edge of ``rail_link_up``.
+-* Each pool must be at least ``cost`` credits, because a rail whose credit never covers one chunk holds every phase in which it has a chunk to issue.
 +* For each descriptor that it accepts, the rail engine returns ``cost + 1`` credits, the chunk's credits and one header credit, in one or more credit returns.
 +  A revision whose ID reads version 1 or 3 takes ``cost`` credits a chunk, so the rail engine chooses its rule from the ID register.
 +* Each pool must be at least ``cost + 1`` credits, because a rail whose credit never covers one chunk holds every phase in which it has a chunk to issue.
  * After ``rail_link_up`` falls it sends no credit return or completion for a descriptor that it accepted before the fall.
  * ``rail_desc_valid`` stays high with the data unchanged until ``rail_desc_ready`` is high.
  * A credit return and a completion may come in the same cycle, on any number of rails.
-@@ -254,8 +257,8 @@
+@@ -256,8 +258,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
       - ID
       - fabric
       - RO
@@ -32,7 +37,7 @@
     * - 0x004
       - CONTROL
       - fabric
-@@ -273,7 +276,7 @@
+@@ -275,7 +277,7 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
       - fabric
       - RW
       - 4
@@ -41,18 +46,20 @@
     * - 0x010
       - THRESHOLD
       - fabric
-@@ -364,6 +367,8 @@
+@@ -369,6 +371,8 @@ Responses
       - ERROR, and the access has no effect after the core reset
-    * - START outside IDLE and DONE
+    * - START with ``[0]`` set outside IDLE and DONE
       - ERROR, nothing changes
-+   * - START with CHUNK_COST 255
++   * - START with ``[0]`` set and CHUNK_COST 255
 +     - ERROR, nothing changes
     * - anything else
       - OKAY
  
+diff --git a/doc/plan.rst b/doc/plan.rst
+index 0ac99ed..191c147 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -31,7 +31,7 @@
+@@ -31,7 +31,7 @@ Parameters and terms
       - rank of this node, from the RANK register at start
     * - cost
       - 0 to 255, default 4
@@ -61,7 +68,7 @@
  
  A destination ``d`` lives in bank ``d mod 8`` at local index ``d div 8``.
  Each destination has a queue of eight slots.
-@@ -142,7 +142,7 @@
+@@ -142,7 +142,7 @@ Phase advance
  Each rail owns zero, one or two banks (see Rebalancing).
  For rail ``r`` the sequencer keeps:
  
@@ -70,7 +77,7 @@
  * a count of unreserved tags (128 after reset), reserved at the advance and returned when a tag is freed;
  * a count of unreserved output-buffer entries (four after reset), reserved at the advance and returned when the rail's descriptor is accepted.
  
-@@ -153,19 +153,22 @@
+@@ -153,19 +153,22 @@ The phase advances in a cycle when all of the following hold:
  
  * the state is RUN or DRAIN, and at least one descriptor is present in some bank;
  * at least four cycles have passed since the last advance (advances in cycles ``A`` and ``A + 4`` are allowed);
@@ -96,21 +103,40 @@
  
  The phase number is advanced modulo D, and every bank's local index with it.
  
-@@ -220,6 +223,11 @@
+@@ -220,6 +223,11 @@ Credits and completions
  Credit and completion inputs are registered beside their pins on clock leaves that are never gated.
  A credit return adds ``rail_credit_count`` of that rail (0 to 15) to its credit counter.
  
 +A rail keeps its rate only while its pool covers the ``cost + 1`` credits of each chunk in flight.
 +The credits of a chunk reach the compares 9 + E cycles after the advance that released it (10 + E in the second slot), where E is the rail engine's delay from accepting the descriptor to returning them.
-+The bench's engines take up to 21 cycles, so at a cost of 4 a rail with one bank has up to 8 chunks in flight (40 credits), and a rail with two banks, at five chunks in three phases, up to 14 (70 credits).
++The bench's engines take up to 21 cycles, so at a cost of 4 a rail with one bank has up to 8 chunks in flight (40 credits), and a rail with two banks, at eight chunks in five phases, up to 13 in a 31-cycle window (65 credits).
 +Their pools of 64 credits keep the rate of one-bank rails, and the runs that check the rate after a move give every rail 80.
 +
  A completion carries the tag and a status (see the interface specification).
  A completion whose tag is outstanding on that rail, and not already done, sets the tag's bit in the rail's 128-bit done vector.
  A completion for a tag that is not outstanding, or whose bit is already set, is dropped and counted in DROPPED.
+@@ -291,12 +299,16 @@ Clocks and crossings
+ The clocks are asynchronous to each other.
+ Each core-side access from the AHB slave (a START, or a read of a core register or the ledger) crosses by one four-phase request and acknowledge with two-flop synchronizers.
+ The fabric side holds the request's kind, address and settings stable from before it raises the request until it sees the acknowledge, and the core side takes them only from its synchronized request.
++The flag that marks a cost of 255 is the one exception, described below.
+ The core side holds its response stable from before it raises the acknowledge until it sees the request fall.
+ The fabric side raises the request at the end of the first fabric cycle of the access's data phase, when the acknowledge of the previous access has already fallen.
+ The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third.
+ In silicon the first stage may resolve a cycle late, so this cycle is exact only in simulation.
+ A request that is already high when the core leaves reset is not taken, so an access from before a core reset never acts after it.
+ 
++The flag that marks a cost of 255 (``held_full``) is loaded from the held cost at every fabric edge, so it takes the new cost's value at the very edge that raises the request, and is not stable from before it.
++This is safe because the core reads the flag only after its two synchronizer stages, at least two core cycles after that edge, and the path from the flag into the core is bounded by the design's max-delay constraint between the clocks (one core cycle, 800 ps).
++
+ The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
+ 
+ Resets
+diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
+index 383d076..966ded8 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
-@@ -275,8 +275,13 @@
+@@ -275,8 +275,13 @@ package kahala_sched_model_pkg;
        return queue[d].size() > 0 && queue[d][0].present <= t;
      endfunction
  
@@ -125,7 +151,7 @@
      endfunction
  
      function int need(int r, longint t);
-@@ -314,7 +319,7 @@
+@@ -314,7 +319,7 @@ package kahala_sched_model_pkg;
        read_slot[d] = (read_slot[d] + 1) % SLOTS;
        slot_free_dest.push_back(d);
        slot_free_at.push_back(t + slot_free_delay);
@@ -134,7 +160,7 @@
        tags_free[r]--;
        buffers_free[r]--;
      endfunction
-@@ -417,7 +422,7 @@
+@@ -417,7 +422,7 @@ package kahala_sched_model_pkg;
              if (!failing[r]) continue;
              if (holdup[r] < 65535) holdup[r]++;
              blocked_rail = r;
@@ -143,7 +169,7 @@
            end
          end
        end
-@@ -599,7 +604,7 @@
+@@ -599,7 +604,7 @@ package kahala_sched_model_pkg;
        info.waited_rail = -1;
        info.waited_for = "";
        released[id] = info;
@@ -152,9 +178,11 @@
        tags_free[r]--;
        buffers_free[r]--;
      endfunction
+diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
+index 9e2c338..6e85798 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
-@@ -55,7 +55,7 @@
+@@ -55,7 +55,7 @@ module sched_regs #(
    localparam logic [9:0] PHASE_WORD      = 10'd10;
    localparam logic [9:0] LINK_WORD       = 10'd11;
  
@@ -163,7 +191,7 @@
  
    logic        fabric_gclk;
    logic        hreadyout_q;
-@@ -102,6 +102,7 @@
+@@ -102,6 +102,7 @@ module sched_regs #(
    logic [8:0]  held_address;
    logic [8:0]  held_rank;
    logic [7:0]  held_cost;
@@ -171,11 +199,13 @@
    logic [15:0] held_threshold;
    logic        held_rebalance;
  
-@@ -289,6 +290,11 @@
+@@ -289,6 +290,13 @@ module sched_regs #(
      end
    end
  
-+  // whether the held cost is 255, a fabric cycle after the launch, so before the request rises
++  // whether the held cost is 255
++  // it follows held_cost on every edge, so it changes at the edge that raises the request. The core reads it
++  // only after the request's two synchronizer stages, and the fabric-to-core paths are bounded to 800 ps.
 +  always_ff @(posedge fabric_gclk) begin
 +    held_full <= held_cost == 8'hff;
 +  end
@@ -183,7 +213,7 @@
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -301,6 +307,7 @@
+@@ -301,6 +309,7 @@ module sched_regs #(
      .req_address    (held_address),
      .req_rank       (held_rank),
      .req_cost       (held_cost),
@@ -191,7 +221,7 @@
      .req_threshold  (held_threshold),
      .req_rebalance  (held_rebalance),
      .ack            (ack),
-@@ -329,7 +336,7 @@
+@@ -329,7 +338,7 @@ module sched_regs #(
  
    // handshake checks
    bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
@@ -200,9 +230,11 @@
  
    req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
      $rose(req_q) |-> !ack_sync);
+diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
+index 91e00bb..d144c0a 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ module sched_regs_core #(
    input  logic [8:0]                  req_address,
    input  logic [8:0]                  req_rank,
    input  logic [7:0]                  req_cost,
@@ -210,7 +242,7 @@
    input  logic [15:0]                 req_threshold,
    input  logic                        req_rebalance,
    output logic                        ack,
-@@ -50,6 +51,8 @@
+@@ -50,6 +51,8 @@ module sched_regs_core #(
    logic        startable;
    logic        clearing;
    logic        accept_start;
@@ -219,7 +251,7 @@
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -83,11 +86,16 @@
+@@ -83,11 +86,16 @@ module sched_regs_core #(
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
    assign startable    = xchg_state == IDLE || xchg_state == DONE;
    assign clearing     = xchg_state == CLEAR;
@@ -237,7 +269,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        start         <= 1'b0;
-@@ -99,7 +107,7 @@
+@@ -99,7 +107,7 @@ module sched_regs_core #(
        start <= accept_start;
        if (accept_start) begin
          set_rank      <= req_rank;
@@ -246,7 +278,7 @@
          set_threshold <= req_threshold;
          set_rebalance <= req_rebalance;
        end
-@@ -163,7 +171,7 @@
+@@ -163,7 +171,7 @@ module sched_regs_core #(
  
    always_ff @(posedge clk) begin
      if (req_edge) begin
@@ -255,9 +287,11 @@
      end
    end
  
+diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
+index 8af8472..8e0c205 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
-@@ -28,6 +28,9 @@
+@@ -28,6 +28,9 @@ module kahala_sched_tb;
    localparam logic [11:0] REG_HOLDUP      = 12'h060;
    localparam logic [11:0] REG_LEDGER      = 12'h800;
  
@@ -267,7 +301,7 @@
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -157,6 +160,7 @@
+@@ -157,6 +160,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -275,7 +309,7 @@
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -223,6 +227,11 @@
+@@ -223,6 +227,11 @@ module kahala_sched_tb;
      return rng_state;
    endfunction
  
@@ -287,6 +321,8 @@
    function automatic int rand_below(int n);
      if (n <= 1) return 0;
      return int'(rand32() % n);
+diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
+index c01169c..5b82bce 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
 @@ -86,6 +86,7 @@
@@ -318,6 +354,8 @@
        fail($sformatf("ID reads %h", ahb_data));
      end else begin
        dests_per_bank = ahb_data[7:0];
+diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
+index 1456a9d..45fdf83 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@

@@ -1,3 +1,5 @@
+diff --git a/design.json b/design.json
+index 032d679..a71988c 100644
 --- a/design.json
 +++ b/design.json
 @@ -69,7 +69,7 @@
@@ -9,9 +11,11 @@
      ]
    },
    "spec": "doc/plan.rst",
+diff --git a/doc/interface.rst b/doc/interface.rst
+index f1d598c..8d721d9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -254,8 +254,8 @@
+@@ -256,8 +256,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
       - ID
       - fabric
       - RO
@@ -22,9 +26,9 @@
     * - 0x004
       - CONTROL
       - fabric
-@@ -322,6 +322,12 @@
+@@ -324,6 +324,12 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
       - RO
-      - 0
+      - 0 while the core is in reset
       - ``[0]`` the core is out of reset as seen by the fabric side
 +   * - 0x030
 +     - MOVED
@@ -35,10 +39,10 @@
     * - 0x040 + 4r
       - CREDIT[r]
       - core
-@@ -346,6 +352,11 @@
- LEDGER entries for destinations of N or more are unmapped.
- A LEDGER read in CLEAR returns zero at once, because every entry is being cleared to zero and the clear takes longer than the access limit.
- STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.
+@@ -351,6 +357,11 @@ STATUS.done reads as state DONE, and STATUS.last as state DRAIN or DONE.
+ A read of a core register returns every field as it stood in one core cycle, the cycle after the core acts on the read.
+ A beat accepted in cycle t counts in OUTSTANDING and DROPPED ``[31:16]`` from cycle t + 3, and a completion that arrives in cycle t and is dropped counts in DROPPED ``[15:0]`` from t + 4.
+ OUTSTANDING falls two cycles after a tag is freed, which is from t + 7 after an uncontended completion in cycle t.
 +A write to MOVED clears the flags whose bits are 1 in ``[7:0]`` and leaves the others, and bits ``[31:8]`` read as zero.
 +The clear mask is taken from ``ahb_hwdata[7:0]`` in the write's data phase and crosses to the core with the request.
 +Unlike the other data that crosses, which is held stable before the request rises, the mask is loaded at the edge that raises the request.
@@ -47,7 +51,7 @@
  A core reset returns the core's copies of the settings to the fabric registers' reset values until the next START.
  
  Responses
-@@ -402,3 +413,13 @@
+@@ -410,3 +421,13 @@ Requests that meet
       - the beat is accepted, and DRAIN begins
     * - a move and an advance in one cycle
       - the advance uses the old owner map, the next phase the new one
@@ -61,18 +65,20 @@
 +     - the START may or may not take effect, with the settings written before it, and its response is lost
 +   * - a fabric reset and a MOVED write in its data phase
 +     - the flags are cleared if the write's request was raised before the reset and are unchanged if it was not, and the response is lost in both cases
+diff --git a/doc/plan.rst b/doc/plan.rst
+index 0ac99ed..c255c87 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -82,7 +82,7 @@
+@@ -82,7 +82,7 @@ The core domain moves through these states:
  START is accepted in IDLE and DONE only.
- In any other state the write of START ends with an ERROR response and changes nothing.
+ In any other state a write of START with ``[0]`` set ends with an ERROR response and changes nothing.
  An accepted START loads the settings, sets the phase to zero, resets the owner map to the rotation (rail ``r`` owns bank ``(s + r) mod 8``), clears the hold-up counts, the move count and the outstanding count, and enters CLEAR.
 -Credit counters, tags and the rails' output buffers are not touched by START.
 +Credit counters, tags, the rails' output buffers and the moved flags are not touched by START.
  
  The outstanding count is the number of descriptors accepted in this exchange less those completed or dropped.
  The exchange is done when ``host_tlast`` has been accepted and the outstanding count is zero.
-@@ -260,6 +260,20 @@
+@@ -261,6 +261,20 @@ Each move takes two one-bank rails out of the comparison, so with eight rails th
  A rail with two banks issues from its original bank in the first slot and from the received bank in the second, so phases stay four cycles long.
  Chunks already issued on the old rail complete there.
  
@@ -93,7 +99,7 @@
  Clock gating and idle
  ---------------------
  
-@@ -287,11 +301,20 @@
+@@ -289,14 +303,20 @@ Clocks and crossings
       - AHB-Lite slave and fabric registers
  
  The clocks are asynchronous to each other.
@@ -102,20 +108,20 @@
  The fabric side holds the request's kind, address and settings stable from before it raises the request until it sees the acknowledge, and the core side takes them only from its synchronized request.
 +The clear mask of a MOVED write is the one exception, described below.
  The core side holds its response stable from before it raises the acknowledge until it sees the request fall.
+ The fabric side raises the request at the end of the first fabric cycle of the access's data phase, when the acknowledge of the previous access has already fallen.
+ The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third.
+ In silicon the first stage may resolve a cycle late, so this cycle is exact only in simulation.
  A request that is already high when the core leaves reset is not taken, so an access from before a core reset never acts after it.
  
 +A write of MOVED carries its clear mask (``ahb_hwdata[7:0]``) in the cost field of the held settings, which only START reads otherwise.
 +AHB-Lite gives the write data only in the data phase, so the mask is loaded in the data phase, as late as the edge that raises the request, and not before it.
 +This is safe because the core reads the mask only after its two synchronizer stages, at least two core cycles after that edge, and the path from the held mask into the core is bounded by the design's max-delay constraint between the clocks (one core cycle, 800 ps).
-+The fabric side raises the request at the end of the first fabric cycle of the access's data phase, when the acknowledge of the previous access has already fallen.
-+The core's synchronizer takes the request at the first and second core edges after that fabric edge, and the core acts on it in the cycle that ends with the third.
-+A write of MOVED clears its flags at the end of the next cycle, from a register beside the request logic, so that the enable of the sequencer's clock gate, which sits near the clock root, arrives early in that cycle.
-+In silicon the first stage may resolve a cycle late, so this cycle is exact only in simulation.
++A write of MOVED clears its flags at the end of the cycle after the core acts on it, from a register beside the request logic, so that the enable of the sequencer's clock gate, which sits near the clock root, arrives early in that cycle.
 +
  The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
  
  Resets
-@@ -312,7 +335,7 @@
+@@ -318,7 +338,7 @@ Every other output except ``ahb_hrdata`` takes its reset value at that edge and
       - what it clears
     * - ``core_rst_n``
       - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
@@ -123,25 +129,29 @@
 +     - every core register, the moved flags, credit counters, tags, queues, buffers and the exchange state
     * - ``fabric_rst_n``
       - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
-      - the AHB slave and the fabric registers
-@@ -337,11 +360,13 @@
+      - the AHB slave and the fabric registers except LINK
+@@ -343,13 +363,15 @@ A core reset alone
  A fabric reset alone
  --------------------
  
 -* The core keeps its settings, and traffic continues.
 +* The core keeps its settings and the moved flags, and traffic continues.
- * ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer started then waits in its address phase and is taken once the reset ends.
- * The fabric registers return to their reset values.
- * A START that the core has already taken when the fabric reset begins completes in the core, and its response is lost.
+ * ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer presented then, including in the cycle that ends with the first in-reset edge, waits in its address phase and is taken when the reset ends.
+ * A transfer whose data phase is in progress at the first in-reset edge waits through the reset and then ends OKAY, even one that was ending with ERROR (see Responses in the interface specification).
+   A read of a fabric register returns the data that it read before the reset, a read of a core register or the ledger returns zero, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
+ * The fabric registers return to their reset values, except LINK, which is not reset and keeps following the core.
+ * A START that the core has already taken when the fabric reset begins completes in the core, and the core's answer is lost.
    A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
 +* A MOVED write whose request was raised before the fabric reset clears its flags, and one whose request was not yet raised has no effect.
 +  Its response is lost in both cases, so firmware reads MOVED again after a fabric reset.
  
  Test and scan
  =============
+diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
+index 383d076..94e4203 100644
 --- a/model/kahala_sched_model.sv
 +++ b/model/kahala_sched_model.sv
-@@ -69,6 +69,9 @@
+@@ -69,6 +69,9 @@ package kahala_sched_model_pkg;
      int tag_delay = 7;
      int min_phase = 4;
  
@@ -151,7 +161,7 @@
      // ingress steps, in cycles
      int move_delay = 1;
      int written_delay = 3;
-@@ -133,6 +136,8 @@
+@@ -133,6 +136,8 @@ package kahala_sched_model_pkg;
      int     holdup[RAILS];
      int     moves;
      longint move_index[$];
@@ -160,7 +170,7 @@
      int     blocked_rail;
      string  blocked_by;
  
-@@ -203,6 +208,7 @@
+@@ -203,6 +208,7 @@ package kahala_sched_model_pkg;
        owned = 0;
        moves = 0;
        move_index.delete();
@@ -168,7 +178,7 @@
        blocked_rail = -1;
        blocked_by = "";
        for (int r = 0; r < RAILS; r++) begin
-@@ -214,6 +220,7 @@
+@@ -214,6 +220,7 @@ package kahala_sched_model_pkg;
          tags_free[r] = TAGS;
          buffers_free[r] = BUFFER_ENTRIES;
          holdup[r] = 0;
@@ -176,7 +186,7 @@
          credit_at[r].delete();
          credit_amount[r].delete();
          tag_at[r].delete();
-@@ -337,6 +344,8 @@
+@@ -337,6 +344,8 @@ package kahala_sched_model_pkg;
        owner[bank] = low;
        moves++;
        move_index.push_back(advance_count);
@@ -185,7 +195,7 @@
        for (int r = 0; r < RAILS; r++) holdup[r] = 0;
      endfunction
  
-@@ -635,6 +644,26 @@
+@@ -635,6 +644,26 @@ package kahala_sched_model_pkg;
        return w;
      endfunction
  
@@ -212,9 +222,11 @@
      function logic [31:0] owner_word();
        logic [31:0] w = 0;
        if (!owned) return w;
+diff --git a/rtl/kahala_sched.sv b/rtl/kahala_sched.sv
+index aa6b724..ade5e1c 100644
 --- a/rtl/kahala_sched.sv
 +++ b/rtl/kahala_sched.sv
-@@ -80,6 +80,8 @@
+@@ -80,6 +80,8 @@ module kahala_sched #(
    logic [2:0]      moves;
    logic [16*8-1:0] credit_status;
    logic [16*8-1:0] holdup_status;
@@ -223,7 +235,7 @@
  
    // ingress to banks
    logic [7:0]        wq_valid;
-@@ -231,7 +233,9 @@
+@@ -231,7 +233,9 @@ module kahala_sched #(
      .phase            (phase),
      .moves            (moves),
      .credit_status    (credit_status),
@@ -234,7 +246,7 @@
    );
  
    sched_crossbar u_crossbar (
-@@ -371,6 +375,8 @@
+@@ -371,6 +375,8 @@ module kahala_sched #(
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -243,9 +255,11 @@
      .ledger_rd_req  (ledger_rd_req),
      .ledger_rd_dest (ledger_rd_dest),
      .ledger_rd_ack  (ledger_rd_ack),
+diff --git a/rtl/sched_rebalancer.sv b/rtl/sched_rebalancer.sv
+index e692a40..71efb03 100644
 --- a/rtl/sched_rebalancer.sv
 +++ b/rtl/sched_rebalancer.sv
-@@ -13,7 +13,9 @@
+@@ -13,7 +13,9 @@ module sched_rebalancer (
    output logic [2:0]      move_bank,
    output logic [2:0]      move_to,
    output logic [2:0]      moves,
@@ -256,7 +270,7 @@
  );
  
    // one bit for each pair of rails i < j
-@@ -41,6 +43,8 @@
+@@ -41,6 +43,8 @@ module sched_rebalancer (
    logic [2:0]  bank_q;
    logic        moved_q;
  
@@ -265,7 +279,7 @@
    // hold-up counts
    // the counts clear a cycle after the move, while no advance is due, so the move drives only the owner map
    always_ff @(posedge clk) begin
-@@ -140,6 +144,22 @@
+@@ -140,6 +144,22 @@ module sched_rebalancer (
  
    assign moves = moves_q;
  
@@ -288,9 +302,11 @@
    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(is_max) && $onehot0(is_min));
    assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
  
+diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
+index 9e2c338..d45542f 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
-@@ -36,6 +36,8 @@
+@@ -36,6 +36,8 @@ module sched_regs #(
    input  logic [2:0]                  moves,
    input  logic [16*8-1:0]             credit_status,
    input  logic [16*8-1:0]             holdup_status,
@@ -299,7 +315,7 @@
  
    output logic                        ledger_rd_req,
    output logic [8:0]                  ledger_rd_dest,
-@@ -54,8 +56,9 @@
+@@ -54,8 +56,9 @@ module sched_regs #(
    localparam logic [9:0] STATUS_WORD     = 10'd6;
    localparam logic [9:0] PHASE_WORD      = 10'd10;
    localparam logic [9:0] LINK_WORD       = 10'd11;
@@ -310,7 +326,7 @@
  
    logic        fabric_gclk;
    logic        hreadyout_q;
-@@ -139,10 +142,10 @@
+@@ -139,10 +142,10 @@ module sched_regs #(
    assign take        = ahb_hsel && ahb_hready && ahb_htrans[1] && !fabric_rst;
    assign word        = ahb_haddr[11:2];
    assign size_ok     = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
@@ -323,7 +339,7 @@
    assign launch      = take && size_ok && crossing && link_up;
  
    // settings after a write in its data phase
-@@ -189,7 +192,7 @@
+@@ -189,7 +192,7 @@ module sched_regs #(
        if (!link_up) begin
          hresp_next = 1'b1;
          arm_next   = 1'b0;
@@ -332,7 +348,7 @@
          hreadyout_next = 1'b1;
          arm_next       = 1'b0;
        end else if (!ack_sync) begin
-@@ -283,12 +286,22 @@
+@@ -283,12 +286,22 @@ module sched_regs #(
        held_ledger    <= word[9];
        held_address   <= word[8:0];
        held_rank      <= rank_next;
@@ -356,7 +372,7 @@
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -321,6 +334,8 @@
+@@ -321,6 +334,8 @@ module sched_regs #(
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -365,9 +381,11 @@
      .ledger_rd_req  (ledger_rd_req),
      .ledger_rd_dest (ledger_rd_dest),
      .ledger_rd_ack  (ledger_rd_ack),
+diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
+index 91e00bb..2cea32d 100644
 --- a/rtl/sched_regs_core.sv
 +++ b/rtl/sched_regs_core.sv
-@@ -32,6 +32,8 @@
+@@ -32,6 +32,8 @@ module sched_regs_core #(
    input  logic [2:0]                  moves,
    input  logic [16*8-1:0]             credit_status,
    input  logic [16*8-1:0]             holdup_status,
@@ -376,7 +394,7 @@
  
    output logic                        ledger_rd_req,
    output logic [8:0]                  ledger_rd_dest,
-@@ -50,6 +52,8 @@
+@@ -50,6 +52,8 @@ module sched_regs_core #(
    logic        startable;
    logic        clearing;
    logic        accept_start;
@@ -385,7 +403,7 @@
    logic        ledger_go;
    logic        quick_answer;
  
-@@ -81,9 +85,11 @@
+@@ -81,9 +85,11 @@ module sched_regs_core #(
  
    // decisions at the request edge
    // a ledger read in CLEAR answers zero at once, because the ledger serves no read until its 64 entries are cleared
@@ -398,7 +416,7 @@
    assign ledger_go    = req_edge && req_ledger && !clearing;
    assign quick_answer = req_start || (req_ledger && clearing);
  
-@@ -131,6 +137,20 @@
+@@ -131,6 +137,20 @@ module sched_regs_core #(
  
    assign ledger_rd_dest = access_address_q;
  
@@ -419,7 +437,7 @@
    // status sample
    assign status_index = access_address_q[2:0];
  
-@@ -149,6 +169,7 @@
+@@ -149,6 +169,7 @@ module sched_regs_core #(
          4'd8:    status_word = {dropped_desc, dropped_cpl};
          4'd9:    status_word = owner_status;
          4'd10:   status_word = 32'(phase);
@@ -427,7 +445,7 @@
          default: status_word = 32'd0;
        endcase
      end
-@@ -163,7 +184,7 @@
+@@ -163,7 +184,7 @@ module sched_regs_core #(
  
    always_ff @(posedge clk) begin
      if (req_edge) begin
@@ -436,9 +454,11 @@
      end
    end
  
+diff --git a/rtl/sched_sequencer.sv b/rtl/sched_sequencer.sv
+index cddd55b..37871bb 100644
 --- a/rtl/sched_sequencer.sv
 +++ b/rtl/sched_sequencer.sv
-@@ -47,7 +47,9 @@
+@@ -47,7 +47,9 @@ module sched_sequencer #(
    output logic [LW-1:0]   phase,
    output logic [2:0]      moves,
    output logic [16*8-1:0] credit_status,
@@ -449,7 +469,7 @@
  );
  
    localparam logic [2:0] IDLE  = 3'd0;
-@@ -114,7 +116,8 @@
+@@ -114,7 +116,8 @@ module sched_sequencer #(
  
    // clock gate
    // credits, tags, entries and the exchange state stay on the free clock because their inputs have no ready
@@ -459,7 +479,7 @@
  
    sched_clock_gate u_clock_gate (
      .clk     (clk),
-@@ -409,7 +412,9 @@
+@@ -409,7 +412,9 @@ module sched_sequencer #(
      .move_bank     (moved_bank),
      .move_to       (move_to),
      .moves         (moves),
@@ -470,9 +490,11 @@
    );
  
    // invariants
+diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
+index 8af8472..5d9b712 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
-@@ -24,10 +24,14 @@
+@@ -24,10 +24,14 @@ module kahala_sched_tb;
    localparam logic [11:0] REG_OWNER       = 12'h024;
    localparam logic [11:0] REG_PHASE       = 12'h028;
    localparam logic [11:0] REG_LINK        = 12'h02C;
@@ -487,7 +509,7 @@
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -36,6 +40,7 @@
+@@ -36,6 +40,7 @@ module kahala_sched_tb;
    real   period_ns;
    real   fabric_phase_ns;
    string test;
@@ -495,7 +517,7 @@
    int    seed;
    real   watchdog_ns;
    bit    trace;
-@@ -157,6 +162,7 @@
+@@ -157,6 +162,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -503,7 +525,7 @@
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -208,6 +214,7 @@
+@@ -208,6 +214,7 @@ module kahala_sched_tb;
    logic [31:0] bus_wdata;
    logic [31:0] bus_wdata2;
    bit          tests_go = 0;
@@ -511,7 +533,7 @@
  
    // fabric register copies
    logic [31:0] set_control;
-@@ -242,6 +249,14 @@
+@@ -242,6 +249,14 @@ module kahala_sched_tb;
      $display("note at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
    endfunction
  
@@ -526,7 +548,7 @@
    `include "kahala_sched_tb_tasks.svh"
    `include "kahala_sched_tb_tests.svh"
  
-@@ -326,6 +341,14 @@
+@@ -326,6 +341,14 @@ module kahala_sched_tb;
    // main sequence
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -541,7 +563,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
      trace = $test$plusargs("trace");
-@@ -353,14 +376,12 @@
+@@ -353,14 +376,12 @@ module kahala_sched_tb;
        for (int r = 0; r < 8; r++) engine_grant_delay[r] = 3000;
      end
      power_on();
@@ -562,6 +584,8 @@
    end
  
  endmodule
+diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
+index c01169c..47ccf60 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
 @@ -1,5 +1,14 @@
@@ -619,6 +643,8 @@
        fail($sformatf("ID reads %h", ahb_data));
      end else begin
        dests_per_bank = ahb_data[7:0];
+diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
+index 1456a9d..3289f4f 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -464,6 +464,11 @@
