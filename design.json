@@ -65,9 +65,9 @@
       "+test=rebalance",
       "+test=move_pool",
       "+test=one_destination",
-      "+test=core_reset",
-      "+test=drain",
-      "+test=resets",
+      "+test=core_reset,core_reset_edge",
+      "+test=drain,ready_in_run",
+      "+test=resets,fabric_reset_edge",
       "+test=errors",
       "+test=registers"
     ]
