@@ -288,7 +288,7 @@ index 91e00bb..d144c0a 100644
    end
  
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..8e0c205 100644
+index 77f6f93..83b5f71 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -28,6 +28,9 @@ module kahala_sched_tb;
@@ -301,7 +301,7 @@ index 8af8472..8e0c205 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -157,6 +160,7 @@ module kahala_sched_tb;
+@@ -177,6 +180,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -309,7 +309,7 @@ index 8af8472..8e0c205 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -223,6 +227,11 @@ module kahala_sched_tb;
+@@ -259,6 +263,11 @@ module kahala_sched_tb;
      return rng_state;
    endfunction
  
@@ -322,10 +322,10 @@ index 8af8472..8e0c205 100644
      if (n <= 1) return 0;
      return int'(rand32() % n);
 diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index c01169c..5b82bce 100644
+index 31ce9b7..89a0b10 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
-@@ -86,6 +86,7 @@
+@@ -112,6 +112,7 @@
        engine_ready_percent[r] = 100;
        engine_ready_low[r] = 0;
        engine_hold[r] = 0;
@@ -333,7 +333,7 @@ index c01169c..5b82bce 100644
      end
    endtask
  
-@@ -301,7 +302,10 @@
+@@ -361,7 +362,10 @@
    function automatic void engine_take(int r, logic [127:0] data);
      int word;
      engine_accepted[r]++;
@@ -345,7 +345,7 @@ index c01169c..5b82bce 100644
      word = int'(data[15:9]);
      if (chance(engine_error_percent[r])) word |= 'h80;
      word |= (rand_below(65536) << 8);
-@@ -755,7 +759,7 @@
+@@ -904,7 +908,7 @@
      repeat (8) @(posedge fabric_clk);
      wait_link();
      ahb_read(REG_ID);
@@ -355,7 +355,7 @@ index c01169c..5b82bce 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 1456a9d..45fdf83 100644
+index 96c4852..5ea34d6 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -429,8 +429,17 @@ index 1456a9d..45fdf83 100644
      expect_write(REG_START, 0, 0, "START with bit 0 clear");
      expect_read(REG_STATUS, 0, "STATUS after a START write with bit 0 clear");
      foreach (ro_addr[k]) begin
-@@ -800,6 +807,213 @@
-     report_latency();
+@@ -817,7 +824,7 @@
+   // back-to-back reads of ID and one START across the first edge of a fabric reset
+   task automatic test_fabric_reset_edge();
+     int          start_at = 6;
+-    logic [31:0] id_word = {16'h4B53, 8'h01, 8'(dests_per_bank)};
++    logic [31:0] id_word = {16'h4B53, ID_VERSION, 8'(dests_per_bank)};
+     int          rank;
+     int          carried;
+     longint      base;
+@@ -998,6 +1005,180 @@
+     check_exchange(1);
    endtask
  
 +  // header credit
@@ -607,6 +616,13 @@ index 1456a9d..45fdf83 100644
 +    check_exchange(1);
 +  endtask
 +
+   task automatic ready_verdict(string what);
+     note($sformatf("%s: host_tready checked in %0d cycles of RUN with room, %0d of them after a cycle without host_tvalid",
+                    what, ready_checked, ready_checked_after_idle));
+@@ -1055,6 +1236,39 @@
+     report_latency();
+   endtask
+ 
 +  task automatic test_header_credit();
 +    precise = 1;
 +    header_rule(0);
@@ -643,7 +659,7 @@ index 1456a9d..45fdf83 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -845,6 +1059,8 @@
+@@ -1100,6 +1314,8 @@
      wait (tests_go);
      if (test == "move_pool") begin
        test_move_pool();
@@ -652,7 +668,7 @@ index 1456a9d..45fdf83 100644
        finish();
      end
    end
-@@ -885,6 +1101,7 @@
+@@ -1140,6 +1356,7 @@
      wait (tests_go);
      if (test == "errors") begin
        test_errors();

@@ -1,10 +1,10 @@
 diff --git a/design.json b/design.json
-index 032d679..a71988c 100644
+index 1375bc2..406654f 100644
 --- a/design.json
 +++ b/design.json
 @@ -69,7 +69,7 @@
-       "+test=drain",
-       "+test=resets",
+       "+test=drain,ready_in_run",
+       "+test=resets,fabric_reset_edge",
        "+test=errors",
 -      "+test=registers"
 +      "+test=registers,moved_flags"
@@ -491,7 +491,7 @@ index cddd55b..37871bb 100644
  
    // invariants
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 8af8472..5d9b712 100644
+index 77f6f93..37ba619 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -24,10 +24,14 @@ module kahala_sched_tb;
@@ -509,15 +509,7 @@ index 8af8472..5d9b712 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -36,6 +40,7 @@ module kahala_sched_tb;
-   real   period_ns;
-   real   fabric_phase_ns;
-   string test;
-+  string next_test;
-   int    seed;
-   real   watchdog_ns;
-   bit    trace;
-@@ -157,6 +162,7 @@ module kahala_sched_tb;
+@@ -177,6 +181,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -525,85 +517,20 @@ index 8af8472..5d9b712 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -208,6 +214,7 @@ module kahala_sched_tb;
-   logic [31:0] bus_wdata;
-   logic [31:0] bus_wdata2;
-   bit          tests_go = 0;
-+  bit          follow_go = 0;
- 
-   // fabric register copies
-   logic [31:0] set_control;
-@@ -242,6 +249,14 @@ module kahala_sched_tb;
-     $display("note at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
+@@ -282,7 +287,7 @@ module kahala_sched_tb;
+     case (name)
+       "workload", "ready_stall", "idle_credits", "completion_burst", "rebalance", "move_pool",
+       "one_destination", "core_reset", "drain", "resets", "errors", "registers",
+-      "fabric_reset_edge", "core_reset_edge", "ready_in_run": return 1;
++      "fabric_reset_edge", "core_reset_edge", "ready_in_run", "moved_flags": return 1;
+       default: return 0;
+     endcase
    endfunction
- 
-+  function automatic bit known_test(string name);
-+    case (name)
-+      "workload", "ready_stall", "idle_credits", "completion_burst", "rebalance", "move_pool",
-+      "one_destination", "core_reset", "drain", "resets", "errors", "registers", "moved_flags": return 1;
-+      default: return 0;
-+    endcase
-+  endfunction
-+
-   `include "kahala_sched_tb_tasks.svh"
-   `include "kahala_sched_tb_tests.svh"
- 
-@@ -326,6 +341,14 @@ module kahala_sched_tb;
-   // main sequence
-   initial begin
-     if (!$value$plusargs("test=%s", test)) test = "workload";
-+    next_test = "";
-+    for (int k = 0; k < test.len(); k++) begin
-+      if (test[k] == ",") begin
-+        next_test = test.substr(k + 1, test.len() - 1);
-+        test = test.substr(0, k - 1);
-+        break;
-+      end
-+    end
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
-     trace = $test$plusargs("trace");
-@@ -353,14 +376,12 @@ module kahala_sched_tb;
-       for (int r = 0; r < 8; r++) engine_grant_delay[r] = 3000;
-     end
-     power_on();
--    case (test)
--      "workload", "ready_stall", "idle_credits", "completion_burst", "rebalance", "move_pool",
--      "one_destination", "core_reset", "drain", "resets", "errors", "registers": tests_go = 1;
--      default: begin
--        fail({"unknown test ", test});
--        finish();
--      end
--    endcase
-+    if (!known_test(test) || (next_test != "" && !known_test(next_test))) begin
-+      fail({"unknown test ", test, " ", next_test});
-+      next_test = "";
-+      finish();
-+    end
-+    tests_go = 1;
-   end
- 
- endmodule
 diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index c01169c..47ccf60 100644
+index 31ce9b7..27a9c09 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
-@@ -1,5 +1,14 @@
-   // verdict
-+  // a run may name a second test after a comma, which follows the first on the same bench once it passes
-   task automatic finish();
-+    if (errors == 0 && next_test != "") begin
-+      $display("test %s passed, %s follows", test, next_test);
-+      test = next_test;
-+      next_test = "";
-+      watchdog_ns = $realtime + 200000.0;
-+      follow_go = 1;
-+      return;
-+    end
-     if (errors == 0) begin
-       $display("BENCH PASS");
-     end else begin
-@@ -86,11 +95,12 @@
+@@ -112,11 +112,12 @@
        engine_ready_percent[r] = 100;
        engine_ready_low[r] = 0;
        engine_hold[r] = 0;
@@ -617,7 +544,7 @@ index c01169c..47ccf60 100644
    endfunction
  
    // core outputs and resets
-@@ -341,7 +351,7 @@
+@@ -401,7 +402,7 @@
            void'(credit_due_at[r].pop_front());
            engine_backlog[r] += credit_due_amount[r].pop_front();
          end
@@ -626,7 +553,7 @@ index c01169c..47ccf60 100644
            int n = engine_backlog[r] > 15 ? 15 : engine_backlog[r];
            credit_valid[r] = 1;
            credit_count[4 * r +: 4] = n;
-@@ -709,6 +719,7 @@
+@@ -858,6 +859,7 @@
      expect_read(REG_DROPPED, model.dropped_word(), "DROPPED");
      expect_read(REG_OWNER, model.owner_word(), "OWNER");
      expect_read(REG_PHASE, model.phase, "PHASE");
@@ -634,7 +561,7 @@ index c01169c..47ccf60 100644
      for (int r = 0; r < 8; r++) begin
        expect_read(REG_CREDIT + 4 * r, model.credit[r], $sformatf("CREDIT[%0d]", r));
        expect_read(REG_HOLDUP + 4 * r, model.holdup[r], $sformatf("HOLDUP[%0d]", r));
-@@ -755,7 +766,7 @@
+@@ -904,7 +906,7 @@
      repeat (8) @(posedge fabric_clk);
      wait_link();
      ahb_read(REG_ID);
@@ -644,7 +571,7 @@ index c01169c..47ccf60 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 1456a9d..3289f4f 100644
+index 96c4852..6bc054a 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -464,6 +464,11 @@
@@ -755,7 +682,16 @@ index 1456a9d..3289f4f 100644
        if (addr >= 'h040 && addr < 'h080 || addr >= 'h800 && addr < 'h800 + 4 * ranks) continue;
        if (addr % 32 == 0) expect_write(addr, 32'hFFFF_FFFF, 0, "an unmapped address");
        expect_read(addr, 0, $sformatf("unmapped address %h", addr));
-@@ -800,6 +857,226 @@
+@@ -817,7 +874,7 @@
+   // back-to-back reads of ID and one START across the first edge of a fabric reset
+   task automatic test_fabric_reset_edge();
+     int          start_at = 6;
+-    logic [31:0] id_word = {16'h4B53, 8'h01, 8'(dests_per_bank)};
++    logic [31:0] id_word = {16'h4B53, ID_VERSION, 8'(dests_per_bank)};
+     int          rank;
+     int          carried;
+     longint      base;
+@@ -1055,6 +1112,226 @@
      report_latency();
    endtask
  
@@ -982,7 +918,7 @@ index 1456a9d..3289f4f 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -896,3 +1173,12 @@
+@@ -1178,3 +1455,12 @@
        finish();
      end
    end
