@@ -31,16 +31,30 @@ set decoded [dict create \
     6 [gate OR2x2_ASAP7_75t_R $unit A [dict get $address 6] B $moved_read]]
 
 # loads inside the held address's cone keep the address as it is
+# a buffer that feeds both the held address and the decode has its own loads split the same way
 dict for {bit net} $decoded {
     set source [dict get $address $bit]
+    set loads {}
     foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm getNet] ne $source} continue
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    while {[llength $loads]} {
+        set iterm [lindex $loads 0]
+        set loads [lrange $loads 1 end]
         set inst [$iterm getInst]
         if {[dict exists $added [$inst getName]] || [dict exists $patch_spares [$inst getName]]} continue
         set endpoints [fanout_endpoints $iterm]
         set held [llength [lsearch -all -glob $endpoints {u_regs.held_address*}]]
         if {$held == [llength $endpoints]} continue
-        if {$held} { error "ahb_haddr\[$bit\] reaches the held address and the decode through [$inst getName]" }
+        if {$held} {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                error "ahb_haddr\[$bit\] reaches the held address and the decode through [$inst getName]"
+            }
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isOutputSignal]} { lappend loads $load }
+            }
+            continue
+        }
         connect_pin $iterm $net
     }
 }
