@@ -31,15 +31,17 @@ set decoded [dict create \
     6 [gate OR2x2_ASAP7_75t_R $unit A [dict get $address 6] B $moved_read]]
 
 # loads inside the held address's cone keep the address as it is
-# a buffer that feeds both the held address and the decode has its own loads split the same way
+# a repeater that feeds both the held address and the decode has its own loads split the same way, and a load
+# behind an odd number of inverters takes the decoded address through an inverter of its own
 dict for {bit net} $decoded {
     set source [dict get $address $bit]
+    set complement ""
     set loads {}
     foreach iterm [$source getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        if {![$iterm isOutputSignal]} { lappend loads [list $iterm 0] }
     }
     while {[llength $loads]} {
-        set iterm [lindex $loads 0]
+        lassign [lindex $loads 0] iterm inverted
         set loads [lrange $loads 1 end]
         set inst [$iterm getInst]
         if {[dict exists $added [$inst getName]] || [dict exists $patch_spares [$inst getName]]} continue
@@ -47,15 +49,22 @@ dict for {bit net} $decoded {
         set held [llength [lsearch -all -glob $endpoints {u_regs.held_address*}]]
         if {$held == [llength $endpoints]} continue
         if {$held} {
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} {
                 error "ahb_haddr\[$bit\] reaches the held address and the decode through [$inst getName]"
             }
+            set behind [expr {[string match INV* $master] ? !$inverted : $inverted}]
             foreach load [[[$inst findITerm Y] getNet] getITerms] {
-                if {![$load isOutputSignal]} { lappend loads $load }
+                if {![$load isOutputSignal]} { lappend loads [list $load $behind] }
             }
             continue
         }
-        connect_pin $iterm $net
+        if {$inverted} {
+            if {$complement eq ""} { set complement [gate INVx1_ASAP7_75t_R $unit A $net] }
+            connect_pin $iterm $complement
+        } else {
+            connect_pin $iterm $net
+        }
     }
 }
 
@@ -99,7 +108,7 @@ set running [free_of_reset {u_core_reset.sync_q$_DFF_P_} core_rst_n $unit]
 set seen [find_inst {u_regs.u_core.req_seen_q$_DFF_P_}]
 set request_edge [gate AND2x2_ASAP7_75t_R $unit A [true_net [find_inst {u_regs.u_core.u_req_sync.sync_q$_DFF_P_}]] \
     B [[$seen findITerm QN] getNet]]
-set clear_register [new_cell SDFHx1_ASAP7_75t_R {u_regs.u_core.moved_clear_q$_DFF_P_}]
+set clear_register [new_cell SDFHx3_ASAP7_75t_R {u_regs.u_core.moved_clear_q$_DFF_P_}]
 connect_pin [$clear_register findITerm D] [beside [gate AND4x1_ASAP7_75t_R $unit A $request_edge B $held_write \
     C $bit_three D $running] $seen]
 connect_pin [$clear_register findITerm CLK] [[$seen findITerm CLK] getNet]
@@ -107,9 +116,10 @@ dict set moved_clocks [$clear_register getName] [[[$seen findITerm CLK] getNet] 
 dict set clock_neighbours [$clear_register getName] $seen
 dict set place_hints [$clear_register getName] $seen
 # the register's complement feeds two inverters beside it: one for the gate enable alone, whose path to the
-# sequencer's gate near the clock root is short of time, and one for the flags
+# sequencer's gate near the clock root is short of time, and one for the flags. The register and the first
+# inverter are wider than the rest, since that path has about 520 ps from the regs leaf to the gate's early clock.
 set not_clearing [output_net $clear_register QN]
-set clearing [beside [gate INVx2_ASAP7_75t_R $unit A $not_clearing] $clear_register]
+set clearing [beside [gate INVx4_ASAP7_75t_R $unit A $not_clearing] $clear_register]
 set clearing_flags [beside [gate INVx2_ASAP7_75t_R $unit A $not_clearing] $clear_register]
 lappend eco_endpoints "[$clear_register getName]/D"
 
@@ -178,14 +188,19 @@ lappend eco_endpoints "[$sequencer_gate getName]/ENA"
 
 # status word 12
 set unit u_regs
+# the address bits come from inverters beside their flops, since each flop's QN already drives a long net
+# into the ledger gates' enables, which an added load there slows past the cycle, and the decode sits beside
+# the status step register
 set access {}
 for {set bit 0} {$bit < 5} {incr bit} {
-    set flop [find_inst "u_regs.u_core.access_address_q\\\[$bit\\\]\$_DFFE_PP_"]
-    lappend access [list [[$flop findITerm QN] getNet] [true_net $flop]]
+    lappend access [true_net [find_inst "u_regs.u_core.access_address_q\\\[$bit\\\]\$_DFFE_PP_"]]
 }
-set status_twelve [gate AND5x1_ASAP7_75t_R $unit A [lindex $access 0 0] B [lindex $access 1 0] \
-    C [lindex $access 2 1] D [lindex $access 3 1] E [lindex $access 4 0]]
-set status_step [true_net [find_inst {u_regs.u_core.status_step_q$_DFF_P_}]]
+set step_register [find_inst {u_regs.u_core.status_step_q$_DFF_P_}]
+set status_twelve [beside [gate AND3x1_ASAP7_75t_R $unit \
+    A [beside [gate NOR3x1_ASAP7_75t_R $unit A [lindex $access 0] B [lindex $access 1] C [lindex $access 4]] \
+        $step_register] \
+    B [lindex $access 2] C [lindex $access 3]] $step_register]
+set status_step [true_net $step_register]
 for {set bit 0} {$bit < $flag_count} {incr bit} {
     set flop [find_inst "u_regs.u_core.response_data\\\[$bit\\\]\$_DFFE_PP_"]
     set flag [gate AND3x1_ASAP7_75t_R $unit A $status_step B $status_twelve C [true_net [lindex $flags $bit]]]

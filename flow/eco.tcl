@@ -301,10 +301,13 @@ proc true_net {flop} {
 }
 
 # the not-reset of a domain, rebuilt from its synchronizer: scan mode takes the pin, as the RTL does
+# the synchronizer's complement is taken through a buffer beside it, since that net is the root of the reset tree
 proc free_of_reset {sync pin unit} {
     set scan_mode [port_signal scan_mode]
+    set flop [find_inst $sync]
+    set in_reset [beside [gate BUFx2_ASAP7_75t_R $unit A [[$flop findITerm QN] getNet]] $flop]
     gate AO21x1_ASAP7_75t_R $unit A1 [port_signal $pin] A2 $scan_mode \
-        B [gate NOR2x1_ASAP7_75t_R $unit A $scan_mode B [[[find_inst $sync] findITerm QN] getNet]]
+        B [gate NOR2x1_ASAP7_75t_R $unit A $scan_mode B $in_reset]
 }
 
 # a fabric read of word 0, the ID register
