@@ -50,10 +50,10 @@ dict for {bit net} $decoded {
         if {$held == [llength $endpoints]} continue
         if {$held} {
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|INV)} $master]} {
+            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 error "ahb_haddr\[$bit\] reaches the held address and the decode through [$inst getName]"
             }
-            set behind [expr {[string match INV* $master] ? !$inverted : $inverted}]
+            set behind [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
             foreach load [[[$inst findITerm Y] getNet] getITerms] {
                 if {![$load isOutputSignal]} { lappend loads [list $load $behind] }
             }

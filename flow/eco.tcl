@@ -442,8 +442,9 @@ source $edits
 
 # scan chains
 # a new flop follows the register whose leaf it shares, so its shift path stays on one leaf
+# the base's repair also uses clock inverters and hold buffers as repeaters on chain links
 proc is_repeater {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc scan_load {net} {
