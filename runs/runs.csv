@@ -47,3 +47,6 @@ release-1.0-base,2026-12-27,8398119,sign-off,16,113531,8.1,0,7.4,0,0,71327,relea
 release-1.0-eco1,2026-12-27,8398119,sign-off,16,113559,8.7,0,7.4,0,0,71327,release 1.0 as release-1.0-base: eco1 signoff run --release SIGNOFF PASS with 30 checks passed and record 22 of 22; frozen 28 added 5 resized 4 moved; eco_cells 32 of 1135; equivalence EQUIVALENT; scan shift 16 of 16; idle ratio 4.5%; 81 minutes
 release-1.0-eco2,2026-12-27,8398119,sign-off,16,113719,0.9,0,7.4,0,0,71327,release 1.0 as release-1.0-base: eco2 signoff run --release SIGNOFF PASS with 30 checks passed and record 22 of 22; frozen 192 added 4 removed none moved; eco_cells 192 of 1135; mutants 27 of 30 (18 of 20 control); idle ratio 4.5%; build made ahead by a second make in the same clone; 78 minutes; make signoff ended 31 passed 0 failed after 5 h 9 min
 check-release,2026-12-27,25a7f85,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the release record: 14 passed 0 failed in 25 minutes at four threads
+route-reset-edges,2026-12-27,a323715,detailed route,16,112151,15.3,0,7.1,0,0,71327,layout rebuilt from synthesis after the ready-port repair (host_tready and ahb_hreadyout closed at the first in-reset edge and host_tready up in RUN without host_tvalid); flow figures at four threads and six for routing; 145 unread inputs; the signed-off functional SDC written for hand-off
+eco-reset-edges,2026-12-27,1c218c0,detailed route,16,112339,17.8,0,7.1,,0,71327,both ECOs on route-reset-edges: eco1 29 added and 4 moved (33 of 1121) at +15.4 ps; eco2 first -160.7 ps at SS (added loads on long QN nets and on the reset synchronizer) and after the edit-script fixes 185 of 1121 at +17.8 ps; both proved equal to their patched RTL; the ECO chain trace through clock inverters gives 16 of 16 chains in the scan shift check
+signoff-trial-reset-edges,2026-12-27,45f2d77,sign-off (stopped),16,112151,,,,,,71327,signoff run --record on the base of route-reset-edges at eight cores; stopped after 36 minutes when the whole run began with 25 checks passed and none failed (clocks sdc constrained exceptions goals and record not reached)
