@@ -156,7 +156,7 @@ Rows marked "holds" are cases that were worked through and found correct.
    * - T3
      - Every gated unit moves to one common arrival while the never-gated leaves (credit, completion and link registers) keep theirs, so the paths between them, and the scan links at leaf changes, shift by up to 30 ps in setup or hold. The clock gates' enables also reach gates nearer the root.
      - medium
-     - The shift is timed and repaired in the flow, and setup and hold pass at sign-off in both modes and corners. The never-gated port registers then arrived up to 59 ps before the mean at SS, over sign-off's 40 ps for port registers (run ``signoff-clean``); a chain at the top of the never-gated tree, tuned to the units' arrival, brings them within 26.3 ps (runs ``signoff-clean2`` and ``signoff-clean3``).
+     - The shift is timed and repaired in the flow, and setup and hold pass at sign-off in both modes and corners. The never-gated port registers then arrived up to 59 ps before the mean at SS, over sign-off's 40 ps for port registers (run ``signoff-clean``); a chain at the top of the never-gated tree, tuned to the units' arrival, brings them within 26.3 ps (runs ``signoff-clean2`` and ``signoff-clean3``), and within 37.1 ps on the layout rebuilt after the ready-port repair (run ``signoff-reset-edges``).
      - sign-off ``slack`` and ``clocks`` in both modes and corners; the hold-cell count of the run record
    * - E1
      - The ID register reads version 1 on both the base and the first ECO. A rail engine built for the base returns 4 credits a chunk at cost 4 to a revision that debits 5, and with a pool of 64 the rail falls below 5 credits after 60 chunks and holds every phase.

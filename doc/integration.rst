@@ -73,12 +73,12 @@ The functional ECOs change logic inside the sequencer and the register block onl
    * - ``base``
      - 1
      - none
-     - signed off, release 1.0
+     - signed off at commit 1c218c0 (run ``signoff-reset-edges``)
    * - ``eco1``
      - 2
      - each chunk debits the chunk cost plus one header credit, and the rail engine returns both; a START with a cost of 255 ends with ERROR
-     - signed off, release 1.0
+     - signed off at commit 1c218c0 (run ``signoff-reset-edges``)
    * - ``eco2``
      - 3
      - the MOVED register at 0x030, eight sticky flags cleared by writing 1, one core cycle after the request edge
-     - signed off, release 1.0
+     - signed off at commit 1c218c0 (run ``signoff-reset-edges``)

@@ -1,5 +1,5 @@
 Ready ports at the reset edges, host_tready in RUN, and the rebuilt layout
-=========================================================================
+==========================================================================
 
 Three faults of release 1.0 were seen at the ports of all three revisions, and each was repaired in the RTL of commit 69139bb, so the layout was built again from synthesis and both ECOs were carried onto it.
 

@@ -48,5 +48,8 @@ release-1.0-eco1,2026-12-27,8398119,sign-off,16,113559,8.7,0,7.4,0,0,71327,relea
 release-1.0-eco2,2026-12-27,8398119,sign-off,16,113719,0.9,0,7.4,0,0,71327,release 1.0 as release-1.0-base: eco2 signoff run --release SIGNOFF PASS with 30 checks passed and record 22 of 22; frozen 192 added 4 removed none moved; eco_cells 192 of 1135; mutants 27 of 30 (18 of 20 control); idle ratio 4.5%; build made ahead by a second make in the same clone; 78 minutes; make signoff ended 31 passed 0 failed after 5 h 9 min
 check-release,2026-12-27,25a7f85,test command,16,113531,4.6,0,7.5,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the release record: 14 passed 0 failed in 25 minutes at four threads
 route-reset-edges,2026-12-27,a323715,detailed route,16,112151,15.3,0,7.1,0,0,71327,layout rebuilt from synthesis after the ready-port repair (host_tready and ahb_hreadyout closed at the first in-reset edge and host_tready up in RUN without host_tvalid); flow figures at four threads and six for routing; 145 unread inputs; the signed-off functional SDC written for hand-off
-eco-reset-edges,2026-12-27,1c218c0,detailed route,16,112339,17.8,0,7.1,,0,71327,both ECOs on route-reset-edges: eco1 29 added and 4 moved (33 of 1121) at +15.4 ps; eco2 first -160.7 ps at SS (added loads on long QN nets and on the reset synchronizer) and after the edit-script fixes 185 of 1121 at +17.8 ps; both proved equal to their patched RTL; the ECO chain trace through clock inverters gives 16 of 16 chains in the scan shift check
+eco-reset-edges,2026-12-27,1c218c0,detailed route,16,112336,17.8,0,7.1,,0,71327,both ECOs on route-reset-edges: eco1 29 added and 4 moved (33 of 1121) at +15.4 ps; eco2 first -160.7 ps at SS (added loads on long QN nets and on the reset synchronizer) and after the edit-script fixes 185 of 1121 at +17.8 ps; both proved equal to their patched RTL; the ECO chain trace through clock inverters gives 16 of 16 chains in the scan shift check
 signoff-trial-reset-edges,2026-12-27,45f2d77,sign-off (stopped),16,112151,,,,,,71327,signoff run --record on the base of route-reset-edges at eight cores; stopped after 36 minutes when the whole run began with 25 checks passed and none failed (clocks sdc constrained exceptions goals and record not reached)
+signoff-reset-edges-base,2026-12-27,1c218c0,sign-off,16,112151,19.9,0,6.0,0,0,71327,make signoff in a fresh clone started at 45f2d77 (SIGNOFF_RECORD=1 on ten cores); its first base sign-off was killed by the out-of-memory killer and the base ran again when make signoff was restarted in the same clone at 1c218c0: SIGNOFF PASS with 28 checks passed in 66 minutes; IR 2.78% VDD 1.76% VSS; port registers within 37.1 ps at SS; idle ratio 5.0%; 7160 hold cells; final DEF equal to route-reset-edges
+signoff-reset-edges-eco1,2026-12-27,1c218c0,sign-off,16,112180,20.6,0,6.0,0,0,71327,same run: eco1 SIGNOFF PASS with 29 checks passed in 58 minutes; frozen 29 added 4 resized 4 moved; eco_cells 33 of 1121; IR 2.79%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 4.9%
+signoff-reset-edges-eco2,2026-12-27,1c218c0,sign-off,16,112336,21.5,0,6.0,0,0,71327,same run: eco2 SIGNOFF PASS with 29 checks passed in 61 minutes; frozen 189 added 4 removed none moved; eco_cells 189 of 1121; IR 2.78%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 5.0%

@@ -5,56 +5,56 @@ kahala_sched,bench_idle_end_ns,2259.6
 kahala_sched,bench_idle_start_ns,1859.6
 kahala_sched,bench_phase_latency_cycles,5
 kahala_sched,bench_rail_issue_interval_cycles,4
-kahala_sched,cell_area_um2,16553.7
+kahala_sched,cell_area_um2,16362.6
 kahala_sched,core_area_um2,71327.1
 kahala_sched,die_area_um2,73719.4
 kahala_sched,excepted_endpoints,336
 kahala_sched,exceptions,14
-kahala_sched,hold_slack_ns,0.00739
+kahala_sched,hold_slack_ns,0.006041
 kahala_sched,max_delays_ns,0.8
 kahala_sched,period_ns,0.8
-kahala_sched,power_mw,200.705
-kahala_sched,setup_slack_ns,0.00805
-kahala_sched,synth_cells,85266
-kahala_sched,timed_endpoints,87684
-kahala_sched,wire_length_um,1.55567e+06
+kahala_sched,power_mw,201.956
+kahala_sched,setup_slack_ns,0.019851
+kahala_sched,synth_cells,86104
+kahala_sched,timed_endpoints,87692
+kahala_sched,wire_length_um,1.49938e+06
 kahala_sched-eco1,bench_full_end_ns,1777.2
 kahala_sched-eco1,bench_full_start_ns,193.2
 kahala_sched-eco1,bench_idle_end_ns,2259.6
 kahala_sched-eco1,bench_idle_start_ns,1859.6
 kahala_sched-eco1,bench_phase_latency_cycles,5
 kahala_sched-eco1,bench_rail_issue_interval_cycles,4
-kahala_sched-eco1,cell_area_um2,16557
+kahala_sched-eco1,cell_area_um2,16366
 kahala_sched-eco1,core_area_um2,71327.1
 kahala_sched-eco1,die_area_um2,73719.4
-kahala_sched-eco1,eco_cells,32
+kahala_sched-eco1,eco_cells,33
 kahala_sched-eco1,excepted_endpoints,338
 kahala_sched-eco1,exceptions,14
-kahala_sched-eco1,hold_slack_ns,0.00739
+kahala_sched-eco1,hold_slack_ns,0.006041
 kahala_sched-eco1,max_delays_ns,0.8
 kahala_sched-eco1,period_ns,0.8
-kahala_sched-eco1,power_mw,200.882
-kahala_sched-eco1,setup_slack_ns,0.008684
-kahala_sched-eco1,synth_cells,85238
-kahala_sched-eco1,timed_endpoints,87689
-kahala_sched-eco1,wire_length_um,1.55646e+06
+kahala_sched-eco1,power_mw,202.14
+kahala_sched-eco1,setup_slack_ns,0.020584
+kahala_sched-eco1,synth_cells,85655
+kahala_sched-eco1,timed_endpoints,87697
+kahala_sched-eco1,wire_length_um,1.50003e+06
 kahala_sched-eco2,bench_full_end_ns,1777.2
 kahala_sched-eco2,bench_full_start_ns,193.2
 kahala_sched-eco2,bench_idle_end_ns,2259.6
 kahala_sched-eco2,bench_idle_start_ns,1859.6
 kahala_sched-eco2,bench_phase_latency_cycles,5
 kahala_sched-eco2,bench_rail_issue_interval_cycles,4
-kahala_sched-eco2,cell_area_um2,16572.2
+kahala_sched-eco2,cell_area_um2,16380.4
 kahala_sched-eco2,core_area_um2,71327.1
 kahala_sched-eco2,die_area_um2,73719.4
-kahala_sched-eco2,eco_cells,192
+kahala_sched-eco2,eco_cells,189
 kahala_sched-eco2,excepted_endpoints,380
 kahala_sched-eco2,exceptions,14
-kahala_sched-eco2,hold_slack_ns,0.00739
+kahala_sched-eco2,hold_slack_ns,0.006041
 kahala_sched-eco2,max_delays_ns,0.8
 kahala_sched-eco2,period_ns,0.8
-kahala_sched-eco2,power_mw,200.727
-kahala_sched-eco2,setup_slack_ns,0.000872
-kahala_sched-eco2,synth_cells,85159
-kahala_sched-eco2,timed_endpoints,87714
-kahala_sched-eco2,wire_length_um,1.56237e+06
+kahala_sched-eco2,power_mw,201.978
+kahala_sched-eco2,setup_slack_ns,0.021474
+kahala_sched-eco2,synth_cells,85540
+kahala_sched-eco2,timed_endpoints,87722
+kahala_sched-eco2,wire_length_um,1.50535e+06
