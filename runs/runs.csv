@@ -53,3 +53,4 @@ signoff-trial-reset-edges,2026-12-27,45f2d77,sign-off (stopped),16,112151,,,,,,7
 signoff-reset-edges-base,2026-12-27,1c218c0,sign-off,16,112151,19.9,0,6.0,0,0,71327,make signoff in a fresh clone started at 45f2d77 (SIGNOFF_RECORD=1 on ten cores); its first base sign-off was killed by the out-of-memory killer and the base ran again when make signoff was restarted in the same clone at 1c218c0: SIGNOFF PASS with 28 checks passed in 66 minutes; IR 2.78% VDD 1.76% VSS; port registers within 37.1 ps at SS; idle ratio 5.0%; 7160 hold cells; final DEF equal to route-reset-edges
 signoff-reset-edges-eco1,2026-12-27,1c218c0,sign-off,16,112180,20.6,0,6.0,0,0,71327,same run: eco1 SIGNOFF PASS with 29 checks passed in 58 minutes; frozen 29 added 4 resized 4 moved; eco_cells 33 of 1121; IR 2.79%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 4.9%
 signoff-reset-edges-eco2,2026-12-27,1c218c0,sign-off,16,112336,21.5,0,6.0,0,0,71327,same run: eco2 SIGNOFF PASS with 29 checks passed in 61 minutes; frozen 189 added 4 removed none moved; eco_cells 189 of 1121; IR 2.78%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 5.0%
+check-reset-edges,2026-12-27,46aae95,test command,16,112151,15.3,0,7.1,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the sign-off record: 14 passed 0 failed in 30 minutes at four threads
