@@ -69,7 +69,8 @@
       "+test=drain,ready_in_run",
       "+test=resets,fabric_reset_edge",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=fabric_reset_taken,fabric_reset_data_phase,fabric_reset_abandon"
     ]
   },
   "spec": "doc/plan.rst",
