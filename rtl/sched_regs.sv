@@ -81,6 +81,8 @@ module sched_regs #(
 
   logic [9:0]  word;
   logic        take;
+  logic        accept;
+  logic        waiting;
   logic        size_ok;
   logic        core_status;
   logic        ledger_word;
@@ -135,15 +137,17 @@ module sched_regs #(
   );
 
   // address decode
-  // no transfer is taken in reset, so the held request cannot change under a core that is still sampling it
-  assign take        = ahb_hsel && ahb_hready && ahb_htrans[1] && !fabric_rst;
+  // every address phase is sampled, in reset too, because the slave cannot hold off one that another slave's
+  // ready lets through; one sampled in reset is answered with ERROR
+  assign take        = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign accept      = take && !fabric_rst;
   assign word        = ahb_haddr[11:2];
   assign size_ok     = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
   assign core_status = word[9:5] == 5'd0 && (word[4] || (word[3:0] >= STATUS_WORD[3:0] && word[3:0] <= PHASE_WORD[3:0]));
   assign ledger_word = word[9] && 32'(word[8:0]) < DESTS;
   assign core_word   = core_status || ledger_word || word == START_WORD;
   assign crossing    = ahb_hwrite ? word == START_WORD : core_status || ledger_word;
-  assign launch      = take && size_ok && crossing && link_up;
+  assign launch      = accept && size_ok && crossing && link_up && !req_q;
 
   // settings after a write in its data phase
   assign rebalance_next = write_control_q ? ahb_hwdata[0] : rebalance_q;
@@ -166,32 +170,36 @@ module sched_regs #(
   end
 
   // transfer control
+  // the response state has no reset: a transfer taken before a fabric reset is finished through it, and the
+  // bus's ready high while this slave waits means that no master waits any longer, which ends the response
+  assign waiting = !hreadyout_q && !ahb_hresp && !ahb_hready;
+
   always_comb begin
     hreadyout_next = 1'b1;
     hresp_next     = 1'b0;
     hrdata_next    = 32'd0;
-    arm_next       = arm_q;
-    req_next       = req_q;
+    arm_next       = 1'b0;
+    req_next       = req_q && !ack_sync && link_up;
 
     // second cycle of an error
-    if (ahb_hresp && !hreadyout_q) begin
+    if (ahb_hresp && !hreadyout_q && !ahb_hready) begin
       hresp_next = 1'b1;
     end
 
-    // data phase held over a fabric reset
-    if (!hreadyout_q && !ahb_hresp && !arm_q && !req_q) begin
-      hrdata_next = ahb_hrdata;
-    end
-
     // core access waiting to raise its request
-    if (arm_q) begin
+    // a request not raised by the first in-reset edge is never raised
+    if (waiting && arm_q) begin
       hreadyout_next = 1'b0;
+      arm_next       = 1'b1;
       if (!link_up) begin
         hresp_next = 1'b1;
         arm_next   = 1'b0;
       end else if (held_start && !ahb_hwdata[0]) begin
         hreadyout_next = 1'b1;
         arm_next       = 1'b0;
+      end else if (fabric_rst) begin
+        hresp_next = 1'b1;
+        arm_next   = 1'b0;
       end else if (!ack_sync) begin
         req_next = 1'b1;
         arm_next = 1'b0;
@@ -199,22 +207,21 @@ module sched_regs #(
     end
 
     // core access waiting for its acknowledge
-    if (req_q) begin
+    if (waiting && !arm_q && req_q) begin
       hreadyout_next = 1'b0;
       if (!link_up) begin
         hresp_next = 1'b1;
-        req_next   = 1'b0;
       end else if (ack_sync) begin
         hreadyout_next = !response_error;
         hresp_next     = response_error;
         hrdata_next    = response_data;
-        req_next       = 1'b0;
       end
     end
 
     // address phase
+    // a core access meets a raised request only after the bus gave up on that request's access
     if (take) begin
-      if (!size_ok || (core_word && !link_up)) begin
+      if (fabric_rst || !size_ok || (core_word && !link_up) || (crossing && req_q)) begin
         hreadyout_next = 1'b0;
         hresp_next     = 1'b1;
       end else if (crossing) begin
@@ -227,38 +234,30 @@ module sched_regs #(
   end
 
   always_ff @(posedge fabric_gclk) begin
+    hreadyout_q <= hreadyout_next;
+    ahb_hresp   <= hresp_next;
+    ahb_hrdata  <= hrdata_next;
+    arm_q       <= arm_next;
+    req_q       <= req_next;
+  end
+
+  always_ff @(posedge fabric_gclk) begin
     if (fabric_rst) begin
-      hreadyout_q       <= 1'b0;
-      ahb_hresp         <= 1'b0;
-      arm_q             <= 1'b0;
-      req_q             <= 1'b0;
       settle_q          <= 1'b0;
       write_control_q   <= 1'b0;
       write_rank_q      <= 1'b0;
       write_cost_q      <= 1'b0;
       write_threshold_q <= 1'b0;
     end else begin
-      hreadyout_q       <= hreadyout_next;
-      ahb_hresp         <= hresp_next;
-      arm_q             <= arm_next;
-      req_q             <= req_next;
       settle_q          <= ahb_hsel || arm_q || req_q || !hreadyout_q || ahb_hresp;
-      write_control_q   <= take && size_ok && ahb_hwrite && word == CONTROL_WORD;
-      write_rank_q      <= take && size_ok && ahb_hwrite && word == RANK_WORD;
-      write_cost_q      <= take && size_ok && ahb_hwrite && word == CHUNK_COST_WORD;
-      write_threshold_q <= take && size_ok && ahb_hwrite && word == THRESHOLD_WORD;
+      write_control_q   <= accept && size_ok && ahb_hwrite && word == CONTROL_WORD;
+      write_rank_q      <= accept && size_ok && ahb_hwrite && word == RANK_WORD;
+      write_cost_q      <= accept && size_ok && ahb_hwrite && word == CHUNK_COST_WORD;
+      write_threshold_q <= accept && size_ok && ahb_hwrite && word == THRESHOLD_WORD;
     end
   end
 
-  // the port closes in the cycle that ends with the first in-reset edge, which the register alone would miss
-  assign ahb_hreadyout = hreadyout_q && !fabric_rst;
-
-  // read data keeps its value through a fabric reset, for the data phase that waits over it
-  always_ff @(posedge fabric_gclk) begin
-    if (!fabric_rst) begin
-      ahb_hrdata <= hrdata_next;
-    end
-  end
+  assign ahb_hreadyout = hreadyout_q;
 
   // fabric registers
   always_ff @(posedge fabric_gclk) begin
@@ -328,14 +327,15 @@ module sched_regs #(
   );
 
   // handshake checks
-  bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+  // a request goes on through a fabric reset, and a core reset can leave a late acknowledge in the synchronizer,
+  // so these checks rest only while the link is down
+  bundle_stable : assert property (@(posedge fabric_clk) disable iff (link_up !== 1'b1)
     req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_threshold, held_rebalance}));
 
-  req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+  req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (link_up !== 1'b1)
     $rose(req_q) |-> !ack_sync);
 
-  // a core reset can leave a late acknowledge in the synchronizer, so this check rests while the link is down
-  ack_after_req : assert property (@(posedge fabric_clk) disable iff ((fabric_rst || !link_up) !== 1'b0)
+  ack_after_req : assert property (@(posedge fabric_clk) disable iff (link_up !== 1'b1)
     $rose(ack_sync) |-> req_q);
 
 endmodule
