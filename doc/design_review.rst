@@ -179,14 +179,14 @@ Rows marked "holds" are cases that were worked through and found correct.
      - The ID register's version field tells the revisions apart.
      - ``registers``: ID read on each revision
    * - M2
-     - The interface says the fabric holds the request's data stable from before it raises the request, but a MOVED write loads its clear mask on the edge that raises the request.
+     - The interface says the fabric holds the request's data stable from before it raises the request, but a MOVED write loads its clear mask while its data phase waits, up to the edge that raises the request.
      - low
-     - The rule states the exception: the core reads the mask only after its two synchronizer stages, and the path is bounded to one core period.
+     - The rule states the exception: the core reads the mask only after its two synchronizer stages, and the path is bounded to one core period. The load needs ``ahb_hready`` low, so it never meets a launch.
      - sign-off ``crossings`` of the second ECO; ``moved_flags``
    * - M3
      - A fabric reset that meets a MOVED write may clear the flags or not, depending on whether the request was raised before the reset, and the response is lost either way. The interface states this only for START.
      - low
-     - The interface lists MOVED writes among the accesses that a fabric reset may cut, with both outcomes.
+     - A MOVED write takes START's path through a fabric reset: once its request is raised it clears the flags and ends OKAY, and one whose request is not raised by an in-reset edge ends with ERROR and clears nothing.
      - ``resets`` of the second ECO
    * - M4
      - holds: a move and a clearing write of the same flag in one core cycle leave the flag set, and the bench checks the clear one cycle before, in and after the move. A clearing write opens the sequencer's clock gate for one cycle, in which no advance, move or count can change.

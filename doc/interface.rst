@@ -361,6 +361,8 @@ Responses
 
    * - case
      - response
+   * - an address phase sampled at an in-reset edge of the fabric domain
+     - ERROR, no effect
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not zero
      - ERROR, nothing written
    * - a core register, START or LEDGER while LINK is 0
@@ -369,11 +371,19 @@ Responses
      - ERROR, and the access has no effect after the core reset
    * - START with ``[0]`` set outside IDLE and DONE
      - ERROR, nothing changes
+   * - a core access whose request is not raised by an in-reset edge at which it still waits
+     - ERROR, and the access never reaches the core
+   * - a core access sampled while the request of an abandoned access is still crossing
+     - ERROR at once, no effect
    * - anything else
      - OKAY
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
-The slave keeps no state through a fabric reset, so an ERROR response whose second cycle would end at the first in-reset edge is cut, and its transfer ends OKAY after the reset.
+Once its first cycle is shown it always ends with its second, in a fabric reset too.
+The slave owns a data phase from the edge at which it samples the address phase (``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high) to the next edge at which ``ahb_hready`` is high.
+After an edge at which ``ahb_hready`` is high and it samples no address phase, it drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
+When ``ahb_hready`` is high while it holds ``ahb_hreadyout`` low, the bus no longer waits on it, so it drops that response, and the access is abandoned.
+A transfer that a fabric reset meets in any other way is carried out, as the specification's section on a fabric reset alone states.
 ``ahb_hrdata`` is zero for every access that is not a read with an OKAY response.
 
 Requests that meet
@@ -410,3 +420,5 @@ Requests that meet
      - the beat is accepted, and DRAIN begins
    * - a move and an advance in one cycle
      - the advance uses the old owner map, the next phase the new one
+   * - a fabric reset and an AHB transfer
+     - ERROR with no effect when the address phase is sampled at an in-reset edge, or when a core access's request is not raised by one; otherwise the transfer is carried out and answered as without the reset

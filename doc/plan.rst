@@ -307,8 +307,8 @@ Each passes through a two-flop synchronizer with no asynchronous clear in its ow
 In ``scan_mode`` the synchronizers are bypassed from the reset pins.
 
 The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises, and these are its in-reset edges.
-``host_tready`` (core domain) and ``ahb_hreadyout`` (fabric domain) are low in the cycle that ends with the first in-reset edge, so neither port accepts a transfer at that edge.
-Every other output except ``ahb_hrdata`` takes its reset value at that edge and holds it until the last, and ``ahb_hrdata`` keeps its value through a fabric reset.
+``host_tready`` is low in the cycle that ends with the first in-reset edge of the core domain, so the host stream takes no beat at that edge, and every core output takes its reset value at that edge and holds it until the last.
+The AHB slave's transfer state has no reset, because a transfer on the bus can span a fabric reset, and A fabric reset alone gives the outcome of each transfer.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,8 @@ Every other output except ``ahb_hrdata`` takes its reset value at that edge and 
      - the AHB slave and the fabric registers except LINK
 
 The core minimum covers its synchronizer (3 cycles), the clock gates' enable latch (1), the reset pipeline (1), and the fabric side seeing the core go down through its own synchronizer (3 fabric cycles).
-The fabric minimum covers its synchronizer (3 fabric cycles) and the core side seeing the request fall and dropping its acknowledge (4 core cycles), so that no handshake is left half done.
+The fabric minimum covers its synchronizer (3 fabric cycles) and the clock gate's enable latch (1), with margin.
+A request to the core is not cut by a fabric reset, so no handshake is left half done.
 
 A core reset alone
 ------------------
@@ -344,12 +345,21 @@ A fabric reset alone
 --------------------
 
 * The core keeps its settings, and traffic continues.
-* ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer presented then, including in the cycle that ends with the first in-reset edge, waits in its address phase and is taken when the reset ends.
-* A transfer whose data phase is in progress at the first in-reset edge waits through the reset and then ends OKAY, even one that was ending with ERROR (see Responses in the interface specification).
-  A read of a fabric register returns the data that it read before the reset, a read of a core register or the ledger returns zero, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
-* The fabric registers return to their reset values, except LINK, which is not reset and keeps following the core.
-* A START that the core has already taken when the fabric reset begins completes in the core, and the core's answer is lost.
-  A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
+* The fabric registers take their reset values at the first in-reset edge, except LINK, which is not reset and keeps following the core.
+  A write to a fabric register taken before the first in-reset edge still ends OKAY, and the register holds its reset value after the reset.
+* The AHB slave goes on answering through the reset, with ``ahb_hreadyout`` high in every cycle in which it owns no data phase.
+  It cannot hold off an address phase that another slave's ready lets through, so it samples address phases in reset too.
+* A transfer whose address phase is sampled at an in-reset edge ends with ERROR and has no effect.
+* A transfer taken before the first in-reset edge is carried out as without the reset.
+  An ERROR response completes its second cycle, and a read of a fabric register returns the value that it read.
+  A core access whose request has been raised ends with the core's answer, during the reset or after it: a read returns its register's value, and a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE, and ends with ERROR in any other state.
+* A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core.
+  The request rises at the end of the first cycle of the data phase, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the previous access's acknowledge is still high then.
+* A master that runs on sees every transfer answered.
+  A master that is reset with the block abandons its transfer, and its bus then drives ``ahb_hready`` high (AHB-Lite requires ``HREADYOUT`` high from every slave in reset).
+  When ``ahb_hready`` is high while the slave holds ``ahb_hreadyout`` low, no master waits for the response any longer, so the slave drops it and returns to idle.
+  A request that it has already raised still completes in the core and its answer is discarded, and a core access whose address phase is sampled before then ends with ERROR.
+  A power-up from an unknown state leaves no response on the same terms, because ``ahb_hready`` is high during the reset.
 
 Test and scan
 =============

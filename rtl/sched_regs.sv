@@ -187,7 +187,7 @@ module sched_regs #(
     end
 
     // core access waiting to raise its request
-    // a request not raised by the first in-reset edge is never raised
+    // a request still waiting at an in-reset edge is never raised
     if (waiting && arm_q) begin
       hreadyout_next = 1'b0;
       arm_next       = 1'b1;
@@ -275,7 +275,7 @@ module sched_regs #(
   end
 
   // held request
-  // no reset, so a request cut short by a fabric reset still shows the core a stable bundle
+  // no reset, so a request that goes on through a fabric reset keeps its bundle
   always_ff @(posedge fabric_gclk) begin
     if (launch) begin
       held_start     <= ahb_hwrite;
