@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 4fb03aa..37805c4 100644
+index 202a819..33eded8 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -116,7 +116,7 @@ These cases were found by reading the plan, and were then run on the design.
@@ -12,7 +12,7 @@ index 4fb03aa..37805c4 100644
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f1d598c..7eaf1e1 100644
+index 39ef427..4aaac30 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -230,7 +230,9 @@ Rail engine rules
@@ -46,17 +46,17 @@ index f1d598c..7eaf1e1 100644
     * - 0x010
       - THRESHOLD
       - fabric
-@@ -369,6 +371,8 @@ Responses
+@@ -371,6 +373,8 @@ Responses
       - ERROR, and the access has no effect after the core reset
     * - START with ``[0]`` set outside IDLE and DONE
       - ERROR, nothing changes
 +   * - START with ``[0]`` set and CHUNK_COST 255
 +     - ERROR, nothing changes
-    * - anything else
-      - OKAY
- 
+    * - a core access whose request is not raised by an in-reset edge at which it still waits
+      - ERROR, and the access never reaches the core
+    * - a core access sampled while the request of an abandoned access is still crossing
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 0ac99ed..191c147 100644
+index 19768e5..f197f3e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -31,7 +31,7 @@ Parameters and terms
@@ -179,7 +179,7 @@ index 383d076..966ded8 100644
        buffers_free[r]--;
      endfunction
 diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 9e2c338..6e85798 100644
+index e126d9d..b1557b8 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
 @@ -55,7 +55,7 @@ module sched_regs #(
@@ -191,7 +191,7 @@ index 9e2c338..6e85798 100644
  
    logic        fabric_gclk;
    logic        hreadyout_q;
-@@ -102,6 +102,7 @@ module sched_regs #(
+@@ -104,6 +104,7 @@ module sched_regs #(
    logic [8:0]  held_address;
    logic [8:0]  held_rank;
    logic [7:0]  held_cost;
@@ -199,7 +199,7 @@ index 9e2c338..6e85798 100644
    logic [15:0] held_threshold;
    logic        held_rebalance;
  
-@@ -289,6 +290,13 @@ module sched_regs #(
+@@ -288,6 +289,13 @@ module sched_regs #(
      end
    end
  
@@ -213,7 +213,7 @@ index 9e2c338..6e85798 100644
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -301,6 +309,7 @@ module sched_regs #(
+@@ -300,6 +308,7 @@ module sched_regs #(
      .req_address    (held_address),
      .req_rank       (held_rank),
      .req_cost       (held_cost),
@@ -221,14 +221,14 @@ index 9e2c338..6e85798 100644
      .req_threshold  (held_threshold),
      .req_rebalance  (held_rebalance),
      .ack            (ack),
-@@ -329,7 +338,7 @@ module sched_regs #(
- 
-   // handshake checks
-   bundle_stable : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+@@ -330,7 +339,7 @@ module sched_regs #(
+   // a request goes on through a fabric reset, and a core reset can leave a late acknowledge in the synchronizer,
+   // so these checks rest only while the link is down
+   bundle_stable : assert property (@(posedge fabric_clk) disable iff (link_up !== 1'b1)
 -    req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_threshold, held_rebalance}));
 +    req_q && $past(req_q) |-> $stable({held_start, held_ledger, held_address, held_rank, held_cost, held_full, held_threshold, held_rebalance}));
  
-   req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (fabric_rst !== 1'b0)
+   req_after_ack_low : assert property (@(posedge fabric_clk) disable iff (link_up !== 1'b1)
      $rose(req_q) |-> !ack_sync);
 diff --git a/rtl/sched_regs_core.sv b/rtl/sched_regs_core.sv
 index 91e00bb..d144c0a 100644
@@ -288,7 +288,7 @@ index 91e00bb..d144c0a 100644
    end
  
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 77f6f93..83b5f71 100644
+index 822db93..201a4df 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -28,6 +28,9 @@ module kahala_sched_tb;
@@ -301,7 +301,7 @@ index 77f6f93..83b5f71 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -177,6 +180,7 @@ module kahala_sched_tb;
+@@ -203,6 +206,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -309,7 +309,7 @@ index 77f6f93..83b5f71 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -259,6 +263,11 @@ module kahala_sched_tb;
+@@ -293,6 +297,11 @@ module kahala_sched_tb;
      return rng_state;
    endfunction
  
@@ -322,10 +322,10 @@ index 77f6f93..83b5f71 100644
      if (n <= 1) return 0;
      return int'(rand32() % n);
 diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index 31ce9b7..89a0b10 100644
+index 5a9db34..ad0cc2d 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
-@@ -112,6 +112,7 @@
+@@ -119,6 +119,7 @@
        engine_ready_percent[r] = 100;
        engine_ready_low[r] = 0;
        engine_hold[r] = 0;
@@ -333,7 +333,7 @@ index 31ce9b7..89a0b10 100644
      end
    endtask
  
-@@ -361,7 +362,10 @@
+@@ -368,7 +369,10 @@
    function automatic void engine_take(int r, logic [127:0] data);
      int word;
      engine_accepted[r]++;
@@ -345,8 +345,8 @@ index 31ce9b7..89a0b10 100644
      word = int'(data[15:9]);
      if (chance(engine_error_percent[r])) word |= 'h80;
      word |= (rand_below(65536) << 8);
-@@ -904,7 +908,7 @@
-     repeat (8) @(posedge fabric_clk);
+@@ -992,7 +996,7 @@
+     if (ahb_error) fail("ID read in the first cycle after power-up ended with ERROR");
      wait_link();
      ahb_read(REG_ID);
 -    if (ahb_error || ahb_data[31:8] !== 24'h4B5301 || !(ahb_data[7:0] inside {8'd16, 8'd32, 8'd64})) begin
@@ -355,7 +355,7 @@ index 31ce9b7..89a0b10 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 96c4852..5ea34d6 100644
+index 86a387c..e4a721b 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -411,7 +411,7 @@ index 96c4852..5ea34d6 100644
    endtask
  
    // one destination at a time
-@@ -708,7 +715,7 @@
+@@ -713,7 +720,7 @@
      precise = 1;
  
      // reset values
@@ -420,7 +420,7 @@ index 96c4852..5ea34d6 100644
      foreach (rw_addr[k]) expect_read(rw_addr[k], rw_reset[k], $sformatf("register %h at reset", rw_addr[k]));
      expect_read(REG_START, 0, "START");
      if (ahb_waits != 0) fail($sformatf("a read of START waited %0d cycles", ahb_waits));
-@@ -733,7 +740,7 @@
+@@ -738,7 +745,7 @@
  
      // read-only registers
      expect_write(REG_ID, 32'hFFFF_FFFF, 0, "ID");
@@ -429,7 +429,7 @@ index 96c4852..5ea34d6 100644
      expect_write(REG_START, 0, 0, "START with bit 0 clear");
      expect_read(REG_STATUS, 0, "STATUS after a START write with bit 0 clear");
      foreach (ro_addr[k]) begin
-@@ -817,7 +824,7 @@
+@@ -822,7 +829,7 @@
    // back-to-back reads of ID and one START across the first edge of a fabric reset
    task automatic test_fabric_reset_edge();
      int          start_at = 6;
@@ -438,7 +438,7 @@ index 96c4852..5ea34d6 100644
      int          rank;
      int          carried;
      longint      base;
-@@ -998,6 +1005,180 @@
+@@ -1364,6 +1371,180 @@
      check_exchange(1);
    endtask
  
@@ -619,8 +619,8 @@ index 96c4852..5ea34d6 100644
    task automatic ready_verdict(string what);
      note($sformatf("%s: host_tready checked in %0d cycles of RUN with room, %0d of them after a cycle without host_tvalid",
                     what, ready_checked, ready_checked_after_idle));
-@@ -1055,6 +1236,39 @@
-     report_latency();
+@@ -1430,6 +1611,39 @@
+     end
    endtask
  
 +  task automatic test_header_credit();
@@ -659,7 +659,7 @@ index 96c4852..5ea34d6 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -1100,6 +1314,8 @@
+@@ -1475,6 +1689,8 @@
      wait (tests_go);
      if (test == "move_pool") begin
        test_move_pool();
@@ -668,7 +668,7 @@ index 96c4852..5ea34d6 100644
        finish();
      end
    end
-@@ -1140,6 +1356,7 @@
+@@ -1515,6 +1731,7 @@
      wait (tests_go);
      if (test == "errors") begin
        test_errors();

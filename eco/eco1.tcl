@@ -86,8 +86,8 @@ lappend eco_endpoints "[$error_register getName]/D"
 set spares_allowed 1
 set id_read [id_read_net $unit]
 set no_id_read [gate INVx1_ASAP7_75t_R $unit A $id_read]
-set bit_eight [find_inst {u_regs.ahb_hrdata\[8\]$_DFFE_PP_}]
-set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFFE_PP_}]
+set bit_eight [find_inst {u_regs.ahb_hrdata\[8\]$_DFF_P_}]
+set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFF_P_}]
 connect_pin [$bit_eight findITerm D] \
     [beside [gate AND2x2_ASAP7_75t_R $unit A [[$bit_eight findITerm D] getNet] B $no_id_read] $bit_eight]
 connect_pin [$bit_nine findITerm D] \

@@ -1,18 +1,18 @@
 diff --git a/design.json b/design.json
-index 1375bc2..406654f 100644
+index b4839a7..ac41c7a 100644
 --- a/design.json
 +++ b/design.json
-@@ -69,7 +69,7 @@
+@@ -70,7 +70,7 @@
        "+test=drain,ready_in_run",
        "+test=resets,fabric_reset_edge",
        "+test=errors",
 -      "+test=registers"
-+      "+test=registers,moved_flags"
++      "+test=registers,moved_flags,fabric_reset_moved"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f1d598c..8d721d9 100644
+index 39ef427..23906cd 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -256,8 +256,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
@@ -51,7 +51,7 @@ index f1d598c..8d721d9 100644
  A core reset returns the core's copies of the settings to the fabric registers' reset values until the next START.
  
  Responses
-@@ -410,3 +421,13 @@ Requests that meet
+@@ -420,5 +431,13 @@ Requests that meet
       - the beat is accepted, and DRAIN begins
     * - a move and an advance in one cycle
       - the advance uses the old owner map, the next phase the new one
@@ -61,12 +61,12 @@ index f1d598c..8d721d9 100644
 +     - both take effect, so the moved rail's flag is set and the written flags are cleared
 +   * - a move and a read of MOVED
 +     - the read returns the flags of one core cycle of the access, before or after the move
-+   * - a fabric reset and a START whose request is crossing to the core
-+     - the START may or may not take effect, with the settings written before it, and its response is lost
+    * - a fabric reset and an AHB transfer
+      - ERROR with no effect when the address phase is sampled at an in-reset edge, or when a core access's request is not raised by one; otherwise the transfer is carried out and answered as without the reset
 +   * - a fabric reset and a MOVED write in its data phase
-+     - the flags are cleared if the write's request was raised before the reset and are unchanged if it was not, and the response is lost in both cases
++     - as for any core access: the flags are cleared and the write ends OKAY if its request was raised, and the write ends with ERROR and clears nothing if its request was not raised by an in-reset edge
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 0ac99ed..c255c87 100644
+index 19768e5..b705f7f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -82,7 +82,7 @@ The core domain moves through these states:
@@ -121,7 +121,7 @@ index 0ac99ed..c255c87 100644
  The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
  
  Resets
-@@ -318,7 +338,7 @@ Every other output except ``ahb_hrdata`` takes its reset value at that edge and
+@@ -318,7 +338,7 @@ The AHB slave's transfer state has no reset, because a transfer on the bus can s
       - what it clears
     * - ``core_rst_n``
       - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
@@ -130,23 +130,23 @@ index 0ac99ed..c255c87 100644
     * - ``fabric_rst_n``
       - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
       - the AHB slave and the fabric registers except LINK
-@@ -343,13 +363,15 @@ A core reset alone
+@@ -344,7 +364,7 @@ A core reset alone
  A fabric reset alone
  --------------------
  
 -* The core keeps its settings, and traffic continues.
 +* The core keeps its settings and the moved flags, and traffic continues.
- * ``ahb_hreadyout`` is low while the fabric domain is in reset, so a transfer presented then, including in the cycle that ends with the first in-reset edge, waits in its address phase and is taken when the reset ends.
- * A transfer whose data phase is in progress at the first in-reset edge waits through the reset and then ends OKAY, even one that was ending with ERROR (see Responses in the interface specification).
-   A read of a fabric register returns the data that it read before the reset, a read of a core register or the ledger returns zero, and a write to a fabric register has no effect, because the reset returns the register to its reset value.
- * The fabric registers return to their reset values, except LINK, which is not reset and keeps following the core.
- * A START that the core has already taken when the fabric reset begins completes in the core, and the core's answer is lost.
-   A START whose request is still crossing may or may not take effect, and if it does, it carries the settings that were written before it.
-+* A MOVED write whose request was raised before the fabric reset clears its flags, and one whose request was not yet raised has no effect.
-+  Its response is lost in both cases, so firmware reads MOVED again after a fabric reset.
- 
- Test and scan
- =============
+ * The fabric registers take their reset values at the first in-reset edge, except LINK, which is not reset and keeps following the core.
+   A write to a fabric register taken before the first in-reset edge still ends OKAY, and the register holds its reset value after the reset.
+ * The AHB slave goes on answering through the reset, with ``ahb_hreadyout`` high in every cycle in which it owns no data phase.
+@@ -353,6 +373,7 @@ A fabric reset alone
+ * A transfer taken before the first in-reset edge is carried out as without the reset.
+   An ERROR response completes its second cycle, and a read of a fabric register returns the value that it read.
+   A core access whose request has been raised ends with the core's answer, during the reset or after it: a read returns its register's value, and a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE, and ends with ERROR in any other state.
++* A MOVED write takes START's path: once its request is raised it clears its flags and ends OKAY, and one whose request is not raised by an in-reset edge ends with ERROR and clears nothing.
+ * A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core.
+   The request rises at the end of the first cycle of the data phase, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the previous access's acknowledge is still high then.
+ * A master that runs on sees every transfer answered.
 diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
 index 383d076..94e4203 100644
 --- a/model/kahala_sched_model.sv
@@ -303,7 +303,7 @@ index e692a40..71efb03 100644
    assert property (@(posedge clk) disable iff (rst !== 1'b0) move |-> one_bank[move_from] && one_bank[move_to] && move_from != move_to);
  
 diff --git a/rtl/sched_regs.sv b/rtl/sched_regs.sv
-index 9e2c338..d45542f 100644
+index e126d9d..219e15a 100644
 --- a/rtl/sched_regs.sv
 +++ b/rtl/sched_regs.sv
 @@ -36,6 +36,8 @@ module sched_regs #(
@@ -326,8 +326,8 @@ index 9e2c338..d45542f 100644
  
    logic        fabric_gclk;
    logic        hreadyout_q;
-@@ -139,10 +142,10 @@ module sched_regs #(
-   assign take        = ahb_hsel && ahb_hready && ahb_htrans[1] && !fabric_rst;
+@@ -143,10 +146,10 @@ module sched_regs #(
+   assign accept      = take && !fabric_rst;
    assign word        = ahb_haddr[11:2];
    assign size_ok     = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
 -  assign core_status = word[9:5] == 5'd0 && (word[4] || (word[3:0] >= STATUS_WORD[3:0] && word[3:0] <= PHASE_WORD[3:0]));
@@ -336,10 +336,10 @@ index 9e2c338..d45542f 100644
    assign core_word   = core_status || ledger_word || word == START_WORD;
 -  assign crossing    = ahb_hwrite ? word == START_WORD : core_status || ledger_word;
 +  assign crossing    = ahb_hwrite ? word == START_WORD || word == MOVED_WORD : core_status || ledger_word;
-   assign launch      = take && size_ok && crossing && link_up;
+   assign launch      = accept && size_ok && crossing && link_up && !req_q;
  
    // settings after a write in its data phase
-@@ -189,7 +192,7 @@ module sched_regs #(
+@@ -194,7 +197,7 @@ module sched_regs #(
        if (!link_up) begin
          hresp_next = 1'b1;
          arm_next   = 1'b0;
@@ -347,8 +347,8 @@ index 9e2c338..d45542f 100644
 +      end else if (held_start && !held_address[3] && !ahb_hwdata[0]) begin
          hreadyout_next = 1'b1;
          arm_next       = 1'b0;
-       end else if (!ack_sync) begin
-@@ -283,12 +286,22 @@ module sched_regs #(
+       end else if (fabric_rst) begin
+@@ -282,12 +285,22 @@ module sched_regs #(
        held_ledger    <= word[9];
        held_address   <= word[8:0];
        held_rank      <= rank_next;
@@ -358,11 +358,11 @@ index 9e2c338..d45542f 100644
      end
    end
  
-+  // a MOVED write loads its clear mask into the cost field in its data phase, at the edge that raises the request,
-+  // which is in time because the core takes it only after its two synchronizer stages. That data phase never
-+  // meets a launch, because the bus waits on it.
++  // a MOVED write loads its clear mask into the cost field while its data phase waits, up to the edge that raises
++  // the request, which is in time because the core takes it only after its two synchronizer stages. Ready low
++  // keeps the load apart from a launch, which needs ready high.
 +  always_ff @(posedge fabric_gclk) begin
-+    if (arm_q && held_start && held_address[3]) begin
++    if (arm_q && !ahb_hready && held_start && held_address[3]) begin
 +      held_cost <= ahb_hwdata[7:0];
 +    end else if (launch) begin
 +      held_cost <= cost_next;
@@ -372,7 +372,7 @@ index 9e2c338..d45542f 100644
    // core side
    sched_regs_core #(
      .DESTS_PER_BANK (DESTS_PER_BANK)
-@@ -321,6 +334,8 @@ module sched_regs #(
+@@ -320,6 +333,8 @@ module sched_regs #(
      .moves          (moves),
      .credit_status  (credit_status),
      .holdup_status  (holdup_status),
@@ -491,7 +491,7 @@ index cddd55b..37871bb 100644
  
    // invariants
 diff --git a/tb/kahala_sched_tb.sv b/tb/kahala_sched_tb.sv
-index 77f6f93..37ba619 100644
+index 822db93..4960962 100644
 --- a/tb/kahala_sched_tb.sv
 +++ b/tb/kahala_sched_tb.sv
 @@ -24,10 +24,14 @@ module kahala_sched_tb;
@@ -509,7 +509,7 @@ index 77f6f93..37ba619 100644
    // size, read from ID
    int dests_per_bank = 64;
    int ranks = 512;
-@@ -177,6 +181,7 @@ module kahala_sched_tb;
+@@ -203,6 +207,7 @@ module kahala_sched_tb;
    int     engine_ready_percent[8];
    bit     engine_ready_low[8];
    bit     engine_hold[8];
@@ -517,20 +517,21 @@ index 77f6f93..37ba619 100644
    bit     engine_link[8];
    bit     engine_grant_due[8];
    longint engine_grant_at[8];
-@@ -282,7 +287,7 @@ module kahala_sched_tb;
-     case (name)
+@@ -317,7 +322,8 @@ module kahala_sched_tb;
+       "fabric_reset_taken", "fabric_reset_data_phase", "fabric_reset_abandon": return 1;
        "workload", "ready_stall", "idle_credits", "completion_burst", "rebalance", "move_pool",
        "one_destination", "core_reset", "drain", "resets", "errors", "registers",
 -      "fabric_reset_edge", "core_reset_edge", "ready_in_run": return 1;
-+      "fabric_reset_edge", "core_reset_edge", "ready_in_run", "moved_flags": return 1;
++      "fabric_reset_edge", "core_reset_edge", "ready_in_run", "moved_flags",
++      "fabric_reset_moved": return 1;
        default: return 0;
      endcase
    endfunction
 diff --git a/tb/kahala_sched_tb_tasks.svh b/tb/kahala_sched_tb_tasks.svh
-index 31ce9b7..27a9c09 100644
+index 5a9db34..1b4aa1f 100644
 --- a/tb/kahala_sched_tb_tasks.svh
 +++ b/tb/kahala_sched_tb_tasks.svh
-@@ -112,11 +112,12 @@
+@@ -119,11 +119,12 @@
        engine_ready_percent[r] = 100;
        engine_ready_low[r] = 0;
        engine_hold[r] = 0;
@@ -544,7 +545,7 @@ index 31ce9b7..27a9c09 100644
    endfunction
  
    // core outputs and resets
-@@ -401,7 +402,7 @@
+@@ -408,7 +409,7 @@
            void'(credit_due_at[r].pop_front());
            engine_backlog[r] += credit_due_amount[r].pop_front();
          end
@@ -553,7 +554,7 @@ index 31ce9b7..27a9c09 100644
            int n = engine_backlog[r] > 15 ? 15 : engine_backlog[r];
            credit_valid[r] = 1;
            credit_count[4 * r +: 4] = n;
-@@ -858,6 +859,7 @@
+@@ -909,6 +910,7 @@
      expect_read(REG_DROPPED, model.dropped_word(), "DROPPED");
      expect_read(REG_OWNER, model.owner_word(), "OWNER");
      expect_read(REG_PHASE, model.phase, "PHASE");
@@ -561,8 +562,8 @@ index 31ce9b7..27a9c09 100644
      for (int r = 0; r < 8; r++) begin
        expect_read(REG_CREDIT + 4 * r, model.credit[r], $sformatf("CREDIT[%0d]", r));
        expect_read(REG_HOLDUP + 4 * r, model.holdup[r], $sformatf("HOLDUP[%0d]", r));
-@@ -904,7 +906,7 @@
-     repeat (8) @(posedge fabric_clk);
+@@ -992,7 +994,7 @@
+     if (ahb_error) fail("ID read in the first cycle after power-up ended with ERROR");
      wait_link();
      ahb_read(REG_ID);
 -    if (ahb_error || ahb_data[31:8] !== 24'h4B5301 || !(ahb_data[7:0] inside {8'd16, 8'd32, 8'd64})) begin
@@ -571,10 +572,10 @@ index 31ce9b7..27a9c09 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 96c4852..6bc054a 100644
+index 86a387c..5b37c2b 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
-@@ -464,6 +464,11 @@
+@@ -464,6 +464,12 @@
      int rank;
      int cost;
      logic [2:0] state;
@@ -582,11 +583,12 @@ index 96c4852..6bc054a 100644
 +    int rail;
 +    int kept;
 +    int cleared;
-+    bit lost;
++    bit refused;
++    string what;
      precise = 0;
  
      // fabric reset in mid-traffic
-@@ -583,6 +588,55 @@
+@@ -588,6 +594,57 @@
          stream_allowed = 0;
        end
      end
@@ -620,17 +622,19 @@ index 96c4852..6bc054a 100644
 +          ahb_write(REG_MOVED, 32'h1 << rail);
 +        end
 +      join
-+      fabric_settings_reset();
-+      lost = ahb_lost;
-+      if (!lost && ahb_error) fail("a MOVED write taken after a fabric reset ended with ERROR");
-+      repeat (4) @(posedge fabric_clk);
++      what = $sformatf("a MOVED write taken at fabric edge %0d with the reset acting from edge %0d", ahb_taken_edge, fabric_first_edge);
++      refused = ahb_taken_in_reset || fabric_first_edge == ahb_taken_edge + 1;
++      if (refused && !ahb_error) fail({what, " ended OKAY"});
++      if (!refused && ahb_error) fail({what, " ended with ERROR"});
++      wait_fabric_reset_end();
 +      ahb_read(REG_MOVED);
 +      if (ahb_error) begin
 +        fail("MOVED read after a fabric reset ended with ERROR");
 +      end else if (ahb_data === model.moved_word()) begin
-+        if (!lost) fail($sformatf("a MOVED write taken after a fabric reset left the flag of rail %0d set", rail));
++        if (!refused) fail($sformatf("%s left the flag of rail %0d set", what, rail));
 +        kept++;
 +      end else if (ahb_data === (model.moved_word() & ~(32'h1 << rail))) begin
++        if (refused) fail($sformatf("%s cleared the flag of rail %0d", what, rail));
 +        model.clear_moved(8'h1 << rail, cycle);
 +        cleared++;
 +      end else begin
@@ -642,7 +646,7 @@ index 96c4852..6bc054a 100644
    endtask
  
    logic [11:0] core_words[7] = '{REG_START, REG_STATUS, REG_OUTSTANDING, REG_OWNER, REG_CREDIT, REG_HOLDUP + 12'h4, REG_LEDGER + 12'h10};
-@@ -708,11 +762,12 @@
+@@ -713,11 +770,12 @@
      precise = 1;
  
      // reset values
@@ -656,7 +660,7 @@ index 96c4852..6bc054a 100644
      for (int r = 0; r < 8; r++) begin
        expect_read(REG_CREDIT + 4 * r, 0, $sformatf("CREDIT[%0d] at reset", r));
        expect_read(REG_HOLDUP + 4 * r, 0, $sformatf("HOLDUP[%0d] at reset", r));
-@@ -733,13 +788,15 @@
+@@ -738,13 +796,15 @@
  
      // read-only registers
      expect_write(REG_ID, 32'hFFFF_FFFF, 0, "ID");
@@ -673,7 +677,7 @@ index 96c4852..6bc054a 100644
      for (int r = 0; r < 8; r++) begin
        expect_write(REG_CREDIT + 4 * r, 32'hFFFF_FFFF, 0, "CREDIT");
        expect_read(REG_CREDIT + 4 * r, 0, $sformatf("CREDIT[%0d] after a write", r));
-@@ -748,7 +805,7 @@
+@@ -753,7 +813,7 @@
      end
  
      // unmapped addresses, with the ledger entries past N
@@ -682,7 +686,7 @@ index 96c4852..6bc054a 100644
        if (addr >= 'h040 && addr < 'h080 || addr >= 'h800 && addr < 'h800 + 4 * ranks) continue;
        if (addr % 32 == 0) expect_write(addr, 32'hFFFF_FFFF, 0, "an unmapped address");
        expect_read(addr, 0, $sformatf("unmapped address %h", addr));
-@@ -817,7 +874,7 @@
+@@ -822,7 +882,7 @@
    // back-to-back reads of ID and one START across the first edge of a fabric reset
    task automatic test_fabric_reset_edge();
      int          start_at = 6;
@@ -691,8 +695,8 @@ index 96c4852..6bc054a 100644
      int          rank;
      int          carried;
      longint      base;
-@@ -1055,6 +1112,226 @@
-     report_latency();
+@@ -1430,6 +1490,326 @@
+     end
    endtask
  
 +  // moved flags
@@ -870,7 +874,7 @@ index 96c4852..6bc054a 100644
 +
 +    // a fabric reset alone keeps the flags, and a move during it is kept too
 +    fabric_reset_pulse(FABRIC_RESET_MIN);
-+    fabric_settings_reset();
++    wait_fabric_reset_end();
 +    expect_read(REG_MOVED, flags, "MOVED after a fabric reset");
 +    starve_rail(order[6]);
 +    fork
@@ -883,7 +887,7 @@ index 96c4852..6bc054a 100644
 +        if (!fabric_in_reset) fail("the move came after the fabric reset ended");
 +      end
 +    join
-+    fabric_settings_reset();
++    wait_fabric_reset_end();
 +    finish_moved_exchange(order[6]);
 +    flags |= 8'h1 << order[6];
 +    expect_read(REG_MOVED, flags, "MOVED after a move during a fabric reset");
@@ -915,12 +919,112 @@ index 96c4852..6bc054a 100644
 +    expect_read(REG_MOVED, 0, "MOVED after an exchange with no move");
 +  endtask
 +
++  task automatic set_moved_flag(int rail);
++    if (model.moved[rail]) return;
++    starve_rail(rail);
++    release_rail(rail, cycle + 2);
++    finish_moved_exchange(rail);
++  endtask
++
++  // MOVED after a write of the rail's bit, which either cleared that flag or left every flag
++  task automatic read_moved_after(int rail, string what, output bit cleared);
++    logic [31:0] flags = model.moved_word();
++    cleared = 0;
++    ahb_read(REG_MOVED);
++    if (ahb_error) begin
++      fail({"MOVED read after ", what, " ended with ERROR"});
++    end else if (ahb_data === (flags & ~(32'h1 << rail))) begin
++      model.clear_moved(8'h1 << rail, cycle);
++      cleared = 1;
++    end else if (ahb_data !== flags) begin
++      fail($sformatf("MOVED reads %h after %s, the flags were %h", ahb_data, what, flags));
++    end
++  endtask
++
++  // MOVED writes across a fabric reset, each clearing a flag that is set
++  task automatic test_fabric_reset_moved();
++    int          lead = 12;
++    int          first;
++    int          rail;
++    int          count = 0;
++    int          abandoned = 0;
++    bit          cleared;
++    bit          answered;
++    bit          error;
++    bit          refused_first;
++    logic [31:0] first_data;
++    longint      taken;
++    longint      last;
++    string       what;
++    fresh_start();
++    first = rand_below(8);
++
++    // address phase taken at each in-reset edge
++    for (int j = 0; j < 8; j++) begin
++      rail = (first + count++) % 8;
++      set_moved_flag(rail);
++      what = $sformatf("a MOVED write taken at in-reset edge %0d", j + 1);
++      program_set(lead, 0, 1, REG_MOVED, 32'h1 << rail);
++      reset_program(lead, -j);
++      if (!program_in_reset[lead]) fail({what, ": the address phase was not taken in the reset"});
++      check_program_end(lead, 1, what);
++      if (program_done[lead] != program_taken[lead] + 2) begin
++        fail($sformatf("%s ended %0d cycles after its address phase, not 2", what, program_done[lead] - program_taken[lead]));
++      end
++      read_moved_after(rail, what, cleared);
++      if (cleared) fail($sformatf("%s cleared the flag of rail %0d", what, rail));
++    end
++
++    // first in-reset edge c cycles after the address phase
++    for (int c = 1; c <= 6; c++) begin
++      rail = (first + count++) % 8;
++      set_moved_flag(rail);
++      what = $sformatf("a MOVED write with the reset from %0d cycles after its address phase", c);
++      program_set(lead, 0, 1, REG_MOVED, 32'h1 << rail);
++      reset_program(lead, c);
++      check_program_end(lead, c == 1, what);
++      read_moved_after(rail, what, cleared);
++      if (c == 1 && cleared) fail($sformatf("%s cleared the flag of rail %0d", what, rail));
++      if (c > 1 && !cleared) fail($sformatf("%s left the flag of rail %0d set", what, rail));
++    end
++
++    // master and bus reset with the block while the write waits
++    bus_reset_with_block = 1;
++    for (int fall_after = 0; fall_after <= 6; fall_after++) begin
++      rail = (first + count++) % 8;
++      set_moved_flag(rail);
++      what = $sformatf("a MOVED write with the pin falling %0d cycles after its address phase", fall_after);
++      repeat (8) @(posedge fabric_clk);
++      abandon_access(1, REG_MOVED, 32'h1 << rail, fall_after, 0, answered, error, taken);
++      if (!answered) abandoned++;
++      if (answered && error) fail({what, " ended with ERROR before the reset"});
++
++      // an ERROR at once in the first cycle after the reset shows the abandoned request still crossing
++      last = taken + longint'(fall_after) + longint'(FABRIC_RESET_MIN) + 2;
++      at_fabric_edge(last - 1, FABRIC_NS / 4);
++      ahb_read(REG_MOVED);
++      refused_first = ahb_error;
++      first_data = ahb_data;
++      if (ahb_taken_edge != fabric_last_edge + 1) fail({"the MOVED read after ", what, " was not taken in the first cycle after the reset"});
++      if (refused_first && answered) fail({"the first MOVED read after ", what, " ended with ERROR, with no request abandoned"});
++      if (refused_first && ahb_first_error_wait != 0) fail($sformatf("the first MOVED read after %s waited %0d cycles before its ERROR", what, ahb_first_error_wait));
++      fabric_settings_reset();
++      read_moved_after(rail, what, cleared);
++      if (!refused_first && first_data !== ahb_data) fail($sformatf("MOVED reads %h in the first cycle after %s, then %h", first_data, what, ahb_data));
++      if (!cleared && (answered || refused_first || fall_after > 0)) fail($sformatf("%s left the flag of rail %0d set, its request raised", what, rail));
++      if (!cleared) note({what, " left its flag set"});
++    end
++    bus_reset_with_block = 0;
++    note($sformatf("%0d MOVED writes abandoned by the master", abandoned));
++    expect_read(REG_MOVED, model.moved_word(), "MOVED at the end");
++  endtask
++
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -1178,3 +1455,12 @@
-       finish();
-     end
+@@ -1562,3 +1942,18 @@
+     test_fabric_reset_abandon();
+     finish();
    end
 +
 +  initial begin
@@ -930,4 +1034,10 @@ index 96c4852..6bc054a 100644
 +      test_moved_flags();
 +      finish();
 +    end
++  end
++
++  initial begin
++    wait_turn("fabric_reset_moved");
++    test_fabric_reset_moved();
++    finish();
 +  end

@@ -82,10 +82,11 @@ redirect_loads $start_complement 1 {u_regs.u_core.start* u_regs.u_core.set_* u_r
 set held_write [gate INVx1_ASAP7_75t_R $unit A $start_complement]
 
 # clear mask
-# held_cost loads the write data in a MOVED write's data phase, so it leaves the launch's clock gate for the
-# leaf above it, and that gate's enable moves into its data path
+# held_cost loads the write data while a MOVED write's data phase waits, so it leaves the launch's clock gate
+# for the leaf above it, and that gate's enable moves into its data path
 set arm [true_net [find_inst {u_regs.arm_q$_DFF_P_}]]
-set mask_load [gate AND3x1_ASAP7_75t_R $unit A $arm B $held_write C $bit_three]
+set bus_waits [gate INVx1_ASAP7_75t_R $unit A [port_signal ahb_hready]]
+set mask_load [gate AND4x1_ASAP7_75t_R $unit A $arm B $held_write C $bit_three D $bus_waits]
 set no_mask_load [gate INVx1_ASAP7_75t_R $unit A $mask_load]
 set held_cost {}
 for {set bit 0} {$bit < $flag_count} {incr bit} {
@@ -211,7 +212,7 @@ for {set bit 0} {$bit < $flag_count} {incr bit} {
 # identification
 # version 3 in ID[15:8]: a read of word 0 sets read data bit 9 beside bit 8
 set id_read [id_read_net $unit]
-set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFFE_PP_}]
+set bit_nine [find_inst {u_regs.ahb_hrdata\[9\]$_DFF_P_}]
 connect_pin [$bit_nine findITerm D] \
     [beside [gate OR2x2_ASAP7_75t_R $unit A [[$bit_nine findITerm D] getNet] B $id_read] $bit_nine]
 lappend eco_endpoints "[$bit_nine getName]/D"
