@@ -66,10 +66,9 @@
       "+test=move_pool",
       "+test=one_destination",
       "+test=core_reset,core_reset_edge",
-      "+test=fabric_reset_taken,fabric_reset_data_phase,fabric_reset_abandon",
       "+test=drain,ready_in_run",
       "+test=resets,fabric_reset_edge",
-      "+test=errors",
+      "+test=errors,fabric_reset_taken,fabric_reset_data_phase,fabric_reset_abandon",
       "+test=registers"
     ]
   },
