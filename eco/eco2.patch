@@ -1,11 +1,11 @@
 diff --git a/design.json b/design.json
-index b4839a7..ac41c7a 100644
+index 128b9f9..b18d378 100644
 --- a/design.json
 +++ b/design.json
-@@ -70,7 +70,7 @@
+@@ -69,7 +69,7 @@
        "+test=drain,ready_in_run",
        "+test=resets,fabric_reset_edge",
-       "+test=errors",
+       "+test=errors,fabric_reset_taken,fabric_reset_data_phase,fabric_reset_abandon",
 -      "+test=registers"
 +      "+test=registers,moved_flags,fabric_reset_moved"
      ]
