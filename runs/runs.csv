@@ -54,3 +54,5 @@ signoff-reset-edges-base,2026-12-27,1c218c0,sign-off,16,112151,19.9,0,6.0,0,0,71
 signoff-reset-edges-eco1,2026-12-27,1c218c0,sign-off,16,112180,20.6,0,6.0,0,0,71327,same run: eco1 SIGNOFF PASS with 29 checks passed in 58 minutes; frozen 29 added 4 resized 4 moved; eco_cells 33 of 1121; IR 2.79%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 4.9%
 signoff-reset-edges-eco2,2026-12-27,1c218c0,sign-off,16,112336,21.5,0,6.0,0,0,71327,same run: eco2 SIGNOFF PASS with 29 checks passed in 61 minutes; frozen 189 added 4 removed none moved; eco_cells 189 of 1121; IR 2.78%; proved equal to the patched RTL; scan shift 16 of 16; idle ratio 5.0%
 check-reset-edges,2026-12-27,46aae95,test command,16,112151,15.3,0,7.1,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the sign-off record: 14 passed 0 failed in 30 minutes at four threads
+route-fabric-reset,2026-12-27,5636fb3,detailed route,16,114169,21.8,0,6.6,0,0,71327,layout rebuilt from synthesis after the AHB slave's fabric-reset repair (every address phase answered; response and crossing state kept through the reset); 84673 synthesized cells; flow figures at four threads and six for routing; SRAM clock lead 17 of 40 pins in 30 to 40 ps
+eco-fabric-reset,2026-12-27,2a358d1,detailed route,16,114344,22.0,0,6.6,,0,71327,both ECOs on route-fabric-reset: eco1 29 added and moved of 1141 at +21.7 ps (114197 cells); eco2 175 of 1141 at +22.0 ps; read data flops named as plain registers and the MOVED mask load gated by ahb_hready low; both proved equal to their patched RTL
