@@ -246,3 +246,65 @@ Rows E2 and E3 above describe the first form of the first ECO and are replaced b
      - none needed
      - the equivalence proof of each revision
 
+
+Fifth review
+============
+
+The AHB slave's outcome at a fabric reset was then specified again, so that every transfer is answered and a response that no master waits for is dropped.
+A reviewer who saw only the statement of work, the plan, the interface, the integration notes and the second ECO's patch worked the cases below through them, edge by edge, on a bus with several slaves.
+Every fix is in the documents; the design already behaved as they now state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A core reset meets a raised request before the core acts. The documents held the request until its acknowledge, which never comes, and the core does not take a request that is high when it leaves reset, so every later core access would wait for ever.
+     - high
+     - The plan states that the fabric side drops its request when LINK falls, as the design does, and that the core never takes a request that is still high when it leaves reset.
+     - ``fabric_reset_abandon``: both resets in a LEDGER read, after which core reads are served; no run resets the core alone under a raised request
+   * - A2
+     - The reset table said that ``fabric_rst_n`` clears the AHB slave, while the text said that its transfer state has no reset, so a START raised just before the reset could carry the settings' reset values or a mix.
+     - medium
+     - The table lists what the fabric reset clears, and the text names the flops without a reset, the held bundle among them; a START carries the settings held from its address phase.
+     - ``fabric_reset_edge``: OWNER after a START carried across the reset shows the rank written before it
+   * - A3
+     - A write to a fabric register whose data phase ends at the first in-reset edge ends OKAY and the reset then clears the register.
+     - medium
+     - None: the write was taken before the reset and ends before the logic is in reset, and the reset overrides it as it overrides any earlier write. The plan states this once.
+     - ``fabric_reset_data_phase``, RANK write ending at the first in-reset edge
+   * - A4
+     - An ERROR whose first cycle is shown while the bus is reset had two outcomes: its second cycle, or a dropped response. A second cycle after a new address phase would be a one-cycle ERROR.
+     - medium
+     - An ERROR is completed only while the bus waits on it, and dropped like any abandoned response otherwise.
+     - the bench monitor at every edge; ``fabric_reset_abandon``
+   * - A5
+     - The window in which a core access is refused behind an abandoned request was not defined, and a request raised just before a reset of the minimum length can outlast it, so an access in the first cycles out of reset can be refused.
+     - low
+     - The window lasts until the fabric side sees the acknowledge, and the plan states that an access in the first cycles out of reset can be refused.
+     - ``fabric_reset_abandon`` allows that ERROR only after an abandoned request; the case did not occur in its runs
+   * - A6
+     - "Not raised" read as if every access behind a previous acknowledge ended with ERROR.
+     - low
+     - The rule now reads: not raised by an in-reset edge at which the access still waits, and no request is raised at an in-reset edge.
+     - ``fabric_reset_data_phase``, ``fabric_reset_edge``
+   * - A7
+     - The outcomes of a raised START and MOVED write were stated without the LINK fall of a core reset or the abandonment of a bus reset.
+     - low
+     - Each outcome now refers to the Responses table, which covers both.
+     - ``fabric_reset_abandon``; ``fabric_reset_moved`` of the second ECO
+   * - A8
+     - The plan cited AHB-Lite's rule that a slave's ``HREADYOUT`` is high in reset, which this slave breaks for one cycle when a bus in reset abandons it.
+     - low
+     - The citation is gone, and the plan and the integration notes state the one cycle.
+     - the bench monitor, from the edge after ready is high
+   * - A9
+     - The end of a reset was not fixed to an edge, so the outcome of an access at the third edge after the pin rises was open.
+     - low
+     - The in-reset edges run up to the second edge after the pin rises, the third is the first edge out of reset, and ``rail_link_up`` rises there.
+     - ``fabric_reset_taken`` at each in-reset edge; the ID read at the first edge out of reset after power-on

@@ -56,6 +56,7 @@ The block's own trees start at the west pins, so the next level balances to the 
 Both resets are asserted and released asynchronously at the pins and synchronized inside the block; their minimum lengths are given in the specification's reset section.
 The AHB master and its bus may run on through a fabric reset or be reset with ``fabric_rst_n``.
 A bus that is reset must drive ``ahb_hready`` high while the block is in reset, as an AHB-Lite multiplexor that resets to no data phase does, because the slave takes ready high while it waits as the sign that no master waits for its response.
+The slave sees that ready at an edge, so its ``ahb_hreadyout`` can be low in the cycle after the first in-reset edge, which a multiplexor in reset ignores.
 A bus that runs on must keep routing this slave's ``ahb_hreadyout`` to ``ahb_hready`` for as long as the slave owns the data phase, in reset too.
 In shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high; the sixteen chains invert at every stage.
 Each revision's folder from ``make handoff`` holds ``scan_chains.rpt`` with the length and ends of each chain; the second ECO lengthens two chains by one and four flops.

@@ -373,17 +373,17 @@ Responses
      - ERROR, nothing changes
    * - a core access whose request is not raised by an in-reset edge at which it still waits
      - ERROR, and the access never reaches the core
-   * - a core access sampled while the request of an abandoned access is still crossing
+   * - a core access sampled while the request of an abandoned access is still high, until the fabric side sees its acknowledge
      - ERROR at once, no effect
    * - anything else
      - OKAY
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
-Once its first cycle is shown it always ends with its second, in a fabric reset too.
 The slave owns a data phase from the edge at which it samples the address phase (``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high) to the next edge at which ``ahb_hready`` is high.
 After an edge at which ``ahb_hready`` is high and it samples no address phase, it drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
-When ``ahb_hready`` is high while it holds ``ahb_hreadyout`` low, the bus no longer waits on it, so it drops that response, and the access is abandoned.
-A transfer that a fabric reset meets in any other way is carried out, as the specification's section on a fabric reset alone states.
+When ``ahb_hready`` is high while it holds ``ahb_hreadyout`` low, the bus no longer waits on it, so it drops that response, the first cycle of an ERROR included, and the access is abandoned.
+Otherwise an ERROR whose first cycle is shown ends with its second, in a fabric reset too.
+A transfer that a fabric reset meets is answered by the rows above, and the specification's section on a fabric reset alone gives the cases in full.
 ``ahb_hrdata`` is zero for every access that is not a read with an OKAY response.
 
 Requests that meet
@@ -421,4 +421,4 @@ Requests that meet
    * - a move and an advance in one cycle
      - the advance uses the old owner map, the next phase the new one
    * - a fabric reset and an AHB transfer
-     - ERROR with no effect when the address phase is sampled at an in-reset edge, or when a core access's request is not raised by one; otherwise the transfer is carried out and answered as without the reset
+     - as Responses gives it, in full in the specification's section on a fabric reset alone

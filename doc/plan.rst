@@ -303,12 +303,14 @@ Resets
 ======
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low.
-Each passes through a two-flop synchronizer with no asynchronous clear in its own domain, so both assertion and release reach every flop at a defined edge, and all logic uses synchronous reset.
+Each passes through a two-flop synchronizer with no asynchronous clear in its own domain, so both assertion and release reach every flop at a defined edge, and every flop that has a reset takes it synchronously.
 In ``scan_mode`` the synchronizers are bypassed from the reset pins.
 
-The domain is in reset from the third rising edge of its clock after its reset pin falls until the third rising edge after the pin rises, and these are its in-reset edges.
+The domain is in reset from the third rising edge of its clock after its reset pin falls up to the second rising edge after the pin rises, and these are its in-reset edges.
+The third edge after the pin rises is the first edge out of reset.
 ``host_tready`` is low in the cycle that ends with the first in-reset edge of the core domain, so the host stream takes no beat at that edge, and every core output takes its reset value at that edge and holds it until the last.
 The AHB slave's transfer state has no reset, because a transfer on the bus can span a fabric reset, and A fabric reset alone gives the outcome of each transfer.
+The flops without a reset are that state (the response, the waiting core access and its request), the held request bundle, the read data and the synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -321,11 +323,12 @@ The AHB slave's transfer state has no reset, because a transfer on the bus can s
      - every core register, credit counters, tags, queues, buffers and the exchange state
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
-     - the AHB slave and the fabric registers except LINK
+     - the fabric registers except LINK, and their write strobes
 
 The core minimum covers its synchronizer (3 cycles), the clock gates' enable latch (1), the reset pipeline (1), and the fabric side seeing the core go down through its own synchronizer (3 fabric cycles).
 The fabric minimum covers its synchronizer (3 fabric cycles) and the clock gate's enable latch (1), with margin.
 A request to the core is not cut by a fabric reset, so no handshake is left half done.
+The fabric side drops its request when LINK falls, so a request that a core reset meets before the core acts never stays high, and the core does not take a request that is still high when it leaves reset.
 
 A core reset alone
 ------------------
@@ -334,7 +337,7 @@ A core reset alone
 * Credit returns and completions are ignored from the first in-reset edge on, as Completion word in the interface specification states.
 * AHB accesses to core registers end with an ERROR response.
 * After it, the core is in IDLE, every credit counter is zero, every tag is free and every buffer is empty.
-  ``rail_link_up`` rises in the cycle after the reset ends.
+  ``rail_link_up`` rises at the first edge out of reset.
 * The rail engine grants its whole credit pool again on each rising edge of ``rail_link_up``.
   After ``rail_link_up`` falls, the rail engine sends no credit return or completion for descriptors that it accepted before the fall.
   It sees the fall because ``rail_link_up`` stays low for at least the core reset's minimum.
@@ -346,20 +349,24 @@ A fabric reset alone
 
 * The core keeps its settings, and traffic continues.
 * The fabric registers take their reset values at the first in-reset edge, except LINK, which is not reset and keeps following the core.
-  A write to a fabric register taken before the first in-reset edge still ends OKAY, and the register holds its reset value after the reset.
-* The AHB slave goes on answering through the reset, with ``ahb_hreadyout`` high in every cycle in which it owns no data phase.
+* The AHB slave goes on answering through the reset and follows the bus's ready, as Responses in the interface specification describes.
   It cannot hold off an address phase that another slave's ready lets through, so it samples address phases in reset too.
 * A transfer whose address phase is sampled at an in-reset edge ends with ERROR and has no effect.
-* A transfer taken before the first in-reset edge is carried out as without the reset.
+* A transfer taken before the first in-reset edge is carried out as without the reset, while the bus waits on it.
   An ERROR response completes its second cycle, and a read of a fabric register returns the value that it read.
-  A core access whose request has been raised ends with the core's answer, during the reset or after it: a read returns its register's value, and a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE, and ends with ERROR in any other state.
-* A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core.
-  The request rises at the end of the first cycle of the data phase, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the previous access's acknowledge is still high then.
+  A write to a fabric register is accepted before the reset and ends OKAY at the first in-reset edge at the latest, and the reset then overrides it, as it overrides any earlier write.
+  A core access whose request has been raised ends with the core's answer, during the reset or after it, as Responses in the interface specification gives it: a read returns its register's value, a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE and ends with ERROR in any other state, and any access ends with ERROR if LINK falls during it.
+  The START carries the settings held from its address phase, which the reset does not touch.
+* A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core, because no request is raised at an in-reset edge.
+  The request rises at the end of the first cycle of the data phase, or later if the previous access's acknowledge is still high, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the access still waits for that acknowledge to fall at an in-reset edge.
 * A master that runs on sees every transfer answered.
-  A master that is reset with the block abandons its transfer, and its bus then drives ``ahb_hready`` high (AHB-Lite requires ``HREADYOUT`` high from every slave in reset).
-  When ``ahb_hready`` is high while the slave holds ``ahb_hreadyout`` low, no master waits for the response any longer, so the slave drops it and returns to idle.
-  A request that it has already raised still completes in the core and its answer is discarded, and a core access whose address phase is sampled before then ends with ERROR.
-  A power-up from an unknown state leaves no response on the same terms, because ``ahb_hready`` is high during the reset.
+  A master that is reset with the block abandons its transfer, and its bus then drives ``ahb_hready`` high.
+  When ``ahb_hready`` is high while the slave holds ``ahb_hreadyout`` low, no master waits for the response any longer, so the slave drops it, the first cycle of an ERROR included, and returns to idle at the next edge.
+  The slave sees the bus's ready only at an edge, so its ``ahb_hreadyout`` can be low in the cycle after the first in-reset edge although the bus is in reset.
+  A request that it has already raised still completes in the core, or is dropped when LINK falls, and its answer is discarded.
+  A core access whose address phase is sampled while that request is still high, which lasts until the fabric side sees the acknowledge, ends with ERROR at once.
+  After a reset of the minimum length this can be the case for an access in the first cycles out of reset, because a request raised just before the reset can take up to the 16-cycle access limit.
+  A power-up from an unknown state leaves no response on the same terms, because ``ahb_hready`` is high during the reset and LINK is low until the core leaves its reset.
 
 Test and scan
 =============
