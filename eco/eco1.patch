@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 202a819..33eded8 100644
+index 40b6f01..53c298c 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -116,7 +116,7 @@ These cases were found by reading the plan, and were then run on the design.
@@ -12,7 +12,7 @@ index 202a819..33eded8 100644
       - An asynchronous reset assertion reaches synchronous flops across the die at different edges, and can make a short pulse at a clock gate's enable.
       - medium
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 39ef427..4aaac30 100644
+index e6ddaae..a510a07 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -230,7 +230,9 @@ Rail engine rules
@@ -54,9 +54,9 @@ index 39ef427..4aaac30 100644
 +     - ERROR, nothing changes
     * - a core access whose request is not raised by an in-reset edge at which it still waits
       - ERROR, and the access never reaches the core
-    * - a core access sampled while the request of an abandoned access is still crossing
+    * - a core access sampled while the request of an abandoned access is still high, until the fabric side sees its acknowledge
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 19768e5..f197f3e 100644
+index a5ff5ea..c404892 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -31,7 +31,7 @@ Parameters and terms

@@ -12,7 +12,7 @@ index 128b9f9..b18d378 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 39ef427..23906cd 100644
+index e6ddaae..0f33158 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -256,8 +256,8 @@ A core register or ledger access waits (``ahb_hreadyout`` low) while it crosses
@@ -62,11 +62,11 @@ index 39ef427..23906cd 100644
 +   * - a move and a read of MOVED
 +     - the read returns the flags of one core cycle of the access, before or after the move
     * - a fabric reset and an AHB transfer
-      - ERROR with no effect when the address phase is sampled at an in-reset edge, or when a core access's request is not raised by one; otherwise the transfer is carried out and answered as without the reset
+      - as Responses gives it, in full in the specification's section on a fabric reset alone
 +   * - a fabric reset and a MOVED write in its data phase
-+     - as for any core access: the flags are cleared and the write ends OKAY if its request was raised, and the write ends with ERROR and clears nothing if its request was not raised by an in-reset edge
++     - as for any core access: the flags are cleared and the write ends OKAY if its request was raised and LINK stays 1, and the write ends with ERROR and clears nothing if its request was not raised by an in-reset edge
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 19768e5..b705f7f 100644
+index a5ff5ea..93fc6cd 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -82,7 +82,7 @@ The core domain moves through these states:
@@ -121,7 +121,7 @@ index 19768e5..b705f7f 100644
  The core's ready state crosses into the fabric domain through a two-flop synchronizer, and an access to a core register while it is low ends with an ERROR response at once.
  
  Resets
-@@ -318,7 +338,7 @@ The AHB slave's transfer state has no reset, because a transfer on the bus can s
+@@ -320,7 +340,7 @@ The flops without a reset are that state (the response, the waiting core access
       - what it clears
     * - ``core_rst_n``
       - 16 ``core_clk`` cycles, which is at least 6 ``fabric_clk`` cycles
@@ -129,23 +129,23 @@ index 19768e5..b705f7f 100644
 +     - every core register, the moved flags, credit counters, tags, queues, buffers and the exchange state
     * - ``fabric_rst_n``
       - 8 ``fabric_clk`` cycles, which is at least 20 ``core_clk`` cycles
-      - the AHB slave and the fabric registers except LINK
-@@ -344,7 +364,7 @@ A core reset alone
+      - the fabric registers except LINK, and their write strobes
+@@ -347,7 +367,7 @@ A core reset alone
  A fabric reset alone
  --------------------
  
 -* The core keeps its settings, and traffic continues.
 +* The core keeps its settings and the moved flags, and traffic continues.
  * The fabric registers take their reset values at the first in-reset edge, except LINK, which is not reset and keeps following the core.
-   A write to a fabric register taken before the first in-reset edge still ends OKAY, and the register holds its reset value after the reset.
- * The AHB slave goes on answering through the reset, with ``ahb_hreadyout`` high in every cycle in which it owns no data phase.
-@@ -353,6 +373,7 @@ A fabric reset alone
- * A transfer taken before the first in-reset edge is carried out as without the reset.
-   An ERROR response completes its second cycle, and a read of a fabric register returns the value that it read.
-   A core access whose request has been raised ends with the core's answer, during the reset or after it: a read returns its register's value, and a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE, and ends with ERROR in any other state.
-+* A MOVED write takes START's path: once its request is raised it clears its flags and ends OKAY, and one whose request is not raised by an in-reset edge ends with ERROR and clears nothing.
- * A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core.
-   The request rises at the end of the first cycle of the data phase, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the previous access's acknowledge is still high then.
+ * The AHB slave goes on answering through the reset and follows the bus's ready, as Responses in the interface specification describes.
+   It cannot hold off an address phase that another slave's ready lets through, so it samples address phases in reset too.
+@@ -357,6 +377,7 @@ A fabric reset alone
+   A write to a fabric register is accepted before the reset and ends OKAY at the first in-reset edge at the latest, and the reset then overrides it, as it overrides any earlier write.
+   A core access whose request has been raised ends with the core's answer, during the reset or after it, as Responses in the interface specification gives it: a read returns its register's value, a START with ``[0]`` set starts the exchange and ends OKAY in IDLE and DONE and ends with ERROR in any other state, and any access ends with ERROR if LINK falls during it.
+   The START carries the settings held from its address phase, which the reset does not touch.
++* A MOVED write takes START's path: once its request is raised it clears its flags and ends OKAY, unless LINK falls during it, and one whose request is not raised by an in-reset edge ends with ERROR and clears nothing.
+ * A core access whose request has not been raised by an in-reset edge at which it still waits ends with ERROR and never reaches the core, because no request is raised at an in-reset edge.
+   The request rises at the end of the first cycle of the data phase, or later if the previous access's acknowledge is still high, so for an address phase sampled at edge A this is the case when A + 1 is an in-reset edge, or when the access still waits for that acknowledge to fall at an in-reset edge.
  * A master that runs on sees every transfer answered.
 diff --git a/model/kahala_sched_model.sv b/model/kahala_sched_model.sv
 index 383d076..94e4203 100644
