@@ -416,6 +416,7 @@ The floorplan script derives the band heights from the core height, and fails wh
 The RTL is frozen at commit 31ec208, the last change to the RTL and the macro wrappers, and the outline is fixed with it.
 From that RTL the floorplan stage counts 12,535.6 um2 of cells, 1,373.4 um2 of growth from the scan swap, 531.9 um2 of hold repair (two buffers on each of the 3,648 macro inputs) and 25,421.1 um2 of macros.
 At 56% this gives a core of 339.12 by 210.33 um (71,327 um2) and a die of 343.44 by 214.65 um (73,720 um2), with a 2.16 um margin on each side.
+The floorplan stage takes that outline from its settings, as 779 rows of 6,280 sites, and reports the budget of the current netlist as a share of it.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 The statement of work sizes one sign-off run on this machine at about 110,000 synthesized cells, and synthesis gives 83,855.

@@ -45,19 +45,16 @@ set hold_area [expr {$macro_inputs * $hold_buffers_per_macro_input * [master_are
 set core_area [expr {($cell_area + $scan_growth + $hold_area + $macro_area) / $target_utilization}]
 
 # outline
-# the die is the 1.6:1 rectangle, and the core sits inside it by the margin on every side
-set margin $core_margin
-set linear [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect_ratio)}]
+# the outline was fixed at the RTL freeze from the budget above, so later RTL changes keep it; the budget is
+# still reported, as the share of the frozen core that it would fill at the start
 set row_height 0.27
 set site_width 0.054
-set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
+set margin $core_margin
+set core_height [expr {$frozen_core_rows * $row_height}]
+set core_width [expr {$frozen_core_sites * $site_width}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {$aspect_ratio * $die_height}]
-set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
+set budget_share [expr {$core_area / ($core_width * $core_height)}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -69,6 +66,7 @@ set lines [list \
     [format "scan swap growth %10.1f um2" $scan_growth] \
     [format "hold repair      %10.1f um2, %d macro inputs, %d buffers each" $hold_area $macro_inputs $hold_buffers_per_macro_input] \
     [format "macro area       %10.1f um2" $macro_area] \
+    [format "budget at %.0f%%   %10.1f um2, %.1f%% of the frozen core" [expr {100 * $target_utilization}] $core_area [expr {100 * $budget_share}]] \
     [format "core             %10.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]] \
     [format "die              %10.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]]
 set report [open $build_dir/floorplan.rpt w]

@@ -33,6 +33,9 @@ set site asap7sc7p5t
 set target_utilization 0.56
 set aspect_ratio 1.6
 set core_margin 2.16
+# outline frozen at the RTL freeze (commit 31ec208), in rows and sites of the core: 339.12 x 210.33 um
+set frozen_core_rows 779
+set frozen_core_sites 6280
 # hold repair lands on macro inputs, which need 50 ps at every corner
 set hold_buffers_per_macro_input 2
 set hold_buffer_master BUFx2_ASAP7_75t_R
