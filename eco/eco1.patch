@@ -56,7 +56,7 @@ index e6ddaae..a510a07 100644
       - ERROR, and the access never reaches the core
     * - a core access sampled while the request of an abandoned access is still high, until the fabric side sees its acknowledge
 diff --git a/doc/plan.rst b/doc/plan.rst
-index a5ff5ea..c404892 100644
+index 5f353ee..90adf3d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -31,7 +31,7 @@ Parameters and terms
@@ -355,7 +355,7 @@ index 5a9db34..ad0cc2d 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 86a387c..e4a721b 100644
+index 2e0ec62..e1545f4 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -36,6 +36,11 @@
@@ -438,7 +438,7 @@ index 86a387c..e4a721b 100644
      int          rank;
      int          carried;
      longint      base;
-@@ -1364,6 +1371,180 @@
+@@ -1378,6 +1385,180 @@
      check_exchange(1);
    endtask
  
@@ -619,7 +619,7 @@ index 86a387c..e4a721b 100644
    task automatic ready_verdict(string what);
      note($sformatf("%s: host_tready checked in %0d cycles of RUN with room, %0d of them after a cycle without host_tvalid",
                     what, ready_checked, ready_checked_after_idle));
-@@ -1430,6 +1611,39 @@
+@@ -1444,6 +1625,39 @@
      end
    endtask
  
@@ -659,7 +659,7 @@ index 86a387c..e4a721b 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -1475,6 +1689,8 @@
+@@ -1489,6 +1703,8 @@
      wait (tests_go);
      if (test == "move_pool") begin
        test_move_pool();
@@ -668,7 +668,7 @@ index 86a387c..e4a721b 100644
        finish();
      end
    end
-@@ -1515,6 +1731,7 @@
+@@ -1529,6 +1745,7 @@
      wait (tests_go);
      if (test == "errors") begin
        test_errors();

@@ -66,7 +66,7 @@ index e6ddaae..0f33158 100644
 +   * - a fabric reset and a MOVED write in its data phase
 +     - as for any core access: the flags are cleared and the write ends OKAY if its request was raised and LINK stays 1, and the write ends with ERROR and clears nothing if its request was not raised by an in-reset edge
 diff --git a/doc/plan.rst b/doc/plan.rst
-index a5ff5ea..93fc6cd 100644
+index 5f353ee..d5beddd 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -82,7 +82,7 @@ The core domain moves through these states:
@@ -572,7 +572,7 @@ index 5a9db34..1b4aa1f 100644
      end else begin
        dests_per_bank = ahb_data[7:0];
 diff --git a/tb/kahala_sched_tb_tests.svh b/tb/kahala_sched_tb_tests.svh
-index 86a387c..5b37c2b 100644
+index 2e0ec62..d2ee965 100644
 --- a/tb/kahala_sched_tb_tests.svh
 +++ b/tb/kahala_sched_tb_tests.svh
 @@ -464,6 +464,12 @@
@@ -695,7 +695,7 @@ index 86a387c..5b37c2b 100644
      int          rank;
      int          carried;
      longint      base;
-@@ -1430,6 +1490,326 @@
+@@ -1444,6 +1504,326 @@
      end
    endtask
  
@@ -1022,7 +1022,7 @@ index 86a387c..5b37c2b 100644
    // each test in a process of its own, which keeps the compiled processes small
    initial begin
      wait (tests_go);
-@@ -1562,3 +1942,18 @@
+@@ -1576,3 +1956,18 @@
      test_fabric_reset_abandon();
      finish();
    end
