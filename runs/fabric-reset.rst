@@ -70,35 +70,53 @@ Layout
 ------
 
 The RTL change moved no port, macro or band, so the flow ran unchanged from synthesis with ``make gds`` at four threads (six for routing), run ``route-fabric-reset``.
+The floorplan stage then still derived the outline from each netlist's area budget, and the repaired netlist, 1,432 cells smaller, gave a die of 343.01 x 214.38 um (73,534 um2) instead of the outline fixed at the RTL freeze.
+The flow's own checks passed on it (the aspect and utilization rules hold), and the sign-off's die-area goal caught it (run ``signoff-fabric-reset-first``: ``fail die_area_um2/min: 73534 (at least 73700)``).
+The floorplan stage now takes the frozen outline from its settings, 779 rows of 6,280 sites, and reports the netlist's budget against it (99.7% of the frozen core at 56%), and the layout was built again from the floorplan, run ``route-frozen-outline``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure, flow reports
      - before (``route-reset-edges``)
-     - rebuilt (``route-fabric-reset``)
+     - shrunk outline (``route-fabric-reset``)
+     - frozen outline (``route-frozen-outline``)
+   * - die
+     - 343.44 x 214.65 um
+     - 343.01 x 214.38 um
+     - 343.44 x 214.65 um
    * - synthesized cells
      - 86,104
+     - 84,673
      - 84,673
    * - logic, clock and repair cells
      - 112,151
      - 114,169
+     - 113,320
    * - setup WNS at SS, functional
      - +15.3 ps
      - +21.8 ps
+     - +12.0 ps
    * - hold WNS at FF
      - +7.1 ps
      - +6.6 ps
+     - +0.8 ps
    * - router violations
+     - 0
      - 0
      - 0
    * - SRAM clock pins with a lead of 30 to 40 ps at SS
      - 21 of 40
-     - 17 of 40 (the others 21.6 to 43.5 ps)
+     - 17 of 40
+     - 25 of 40 (the others -10.7 to 43.1 ps; bank 7's two SRAMs arrive after their registers)
+
+The same stopped run also showed that the sign-off's line-coverage build of the testbench failed to compile (``'__Vfork_9__sync' was not declared in this scope``): the simulator split the function that held the fork and the join of ``reset_program``.
+Both places that ran a program beside a timed reset now start the reset as a ``join_none`` process and wait for a flag, and the coverage check passes again (``signoff run --only coverage``, 3 of 3 items).
 
 ECOs on the rebuilt base
 ------------------------
 
 The edit scripts and patches of the layout of commit 1c218c0 are kept in ``eco/reset-edges/``; no build step runs them.
 The current scripts name the read data flops as plain registers, since the register has no enable after the repair, and the second adds an inverter and widens the clear-mask load's AND to take ``ahb_hready``.
-Run ``eco-fabric-reset``: the first ECO adds and moves 29 cells and the second 175, of the 1,141 allowed (1% of the new base), both route with no violation, setup is +21.7 and +22.0 ps at SS and hold +6.6 ps at FF, and both routed netlists are proven equal to their patched RTL.
+On the frozen outline (run ``eco-frozen-outline``) the first ECO adds and moves 33 cells and the second 193, of the 1,133 allowed (1% of the new base's 113,320), both route with no violation, setup is +11.3 and +11.7 ps at SS and hold +0.8 ps at FF, and both routed netlists are proven equal to their patched RTL.
+On the shrunk outline (run ``eco-fabric-reset``) the figures were 29 and 175 cells, +21.7 and +22.0 ps.

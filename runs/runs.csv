@@ -56,3 +56,6 @@ signoff-reset-edges-eco2,2026-12-27,1c218c0,sign-off,16,112336,21.5,0,6.0,0,0,71
 check-reset-edges,2026-12-27,46aae95,test command,16,112151,15.3,0,7.1,0,0,71327,.ci/run in a fresh clone with only PATH in the environment and an empty HOME after the sign-off record: 14 passed 0 failed in 30 minutes at four threads
 route-fabric-reset,2026-12-27,5636fb3,detailed route,16,114169,21.8,0,6.6,0,0,71327,layout rebuilt from synthesis after the AHB slave's fabric-reset repair (every address phase answered; response and crossing state kept through the reset); 84673 synthesized cells; flow figures at four threads and six for routing; SRAM clock lead 17 of 40 pins in 30 to 40 ps
 eco-fabric-reset,2026-12-27,2a358d1,detailed route,16,114344,22.0,0,6.6,,0,71327,both ECOs on route-fabric-reset: eco1 29 added and moved of 1141 at +21.7 ps (114197 cells); eco2 175 of 1141 at +22.0 ps; read data flops named as plain registers and the MOVED mask load gated by ahb_hready low; both proved equal to their patched RTL
+signoff-fabric-reset-first,2026-12-28,e5fd466,sign-off (stopped),16,114169,22.9,0,7.4,0,0,71145,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF FAIL with 26 checks passed and two failed: goals (die_area_um2 73534 against at least 73700; the floorplan stage had derived the outline from the smaller netlist) and coverage (the line-coverage build of the bench stopped on a fork split by the simulator); stopped before the ECO sign-offs
+route-frozen-outline,2026-12-28,fababa1,detailed route,16,113320,12.0,0,0.8,0,0,71327,layout rebuilt at the outline frozen at the RTL freeze (779 rows of 6280 sites; die 343.44 x 214.65 um); budget of the netlist 99.7% of the frozen core at 56%; 2962 hold cells at global route; SRAM clock lead 25 of 40 pins in 30 to 40 ps
+eco-frozen-outline,2026-12-28,baef9d1,detailed route,16,113513,11.7,0,0.8,,0,71327,both ECOs on route-frozen-outline: eco1 33 added and moved of 1133 at +11.3 ps; eco2 193 of 1133 at +11.7 ps; both proved equal to their patched RTL
