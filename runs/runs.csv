@@ -59,3 +59,4 @@ eco-fabric-reset,2026-12-27,2a358d1,detailed route,16,114344,22.0,0,6.6,,0,71327
 signoff-fabric-reset-first,2026-12-28,e5fd466,sign-off (stopped),16,114169,22.9,0,7.4,0,0,71145,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF FAIL with 26 checks passed and two failed: goals (die_area_um2 73534 against at least 73700; the floorplan stage had derived the outline from the smaller netlist) and coverage (the line-coverage build of the bench stopped on a fork split by the simulator); stopped before the ECO sign-offs
 route-frozen-outline,2026-12-28,fababa1,detailed route,16,113320,12.0,0,0.8,0,0,71327,layout rebuilt at the outline frozen at the RTL freeze (779 rows of 6280 sites; die 343.44 x 214.65 um); budget of the netlist 99.7% of the frozen core at 56%; 2962 hold cells at global route; SRAM clock lead 25 of 40 pins in 30 to 40 ps
 eco-frozen-outline,2026-12-28,baef9d1,detailed route,16,113513,11.7,0,0.8,,0,71327,both ECOs on route-frozen-outline: eco1 33 added and moved of 1133 at +11.3 ps; eco2 193 of 1133 at +11.7 ps; both proved equal to their patched RTL
+signoff-frozen-outline-base,2026-12-28,baef9d1,sign-off,16,113320,6.1,0,5.9,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF PASS with 28 checks passed in 94 minutes; IR 2.79% VDD 1.77% VSS; port registers within 38.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7650 hold cells; every own check and bad case passed; final DEF equal to route-frozen-outline; stopped at its first ECO step, so neither ECO was signed off
