@@ -462,7 +462,9 @@ The registers that are never gated (the credit, completion and link registers) h
 
 SRAM clock pins hang on their unit's tree, each through a buffer of its own beside the macro, on a branch that leads the unit's registers by 30 to 40 ps at the slow corner.
 That turns most of the macros' 50 ps input hold into setup margin on the address and data paths.
-A pin that no branch within 120 um brings into the window takes up to four delay links ahead of its buffer when it is early, or the earliest branch within reach when it is late, and keeps the nearest lead that these give.
+A pin that no branch within 120 um brings into the window takes up to four delay links ahead of its buffer when it is early, each of the size that comes nearest, or the earliest branch within reach when it is late.
+A pin that is still late gets a feeder buffer of its own at an earlier branch or chain link of its unit, at any distance, which drives the long wire to the macro's buffer, so that the unit's tree carries one more input pin and no stub; of the feeder's taps it takes the least lead that reaches the window, since delay links then take back a lead above the window and nothing adds to one below it.
+The macro's buffer is then sized to the nearest lead.
 Delay cells are used on macro inputs only.
 
 Power grid

@@ -249,7 +249,9 @@ proc clock_subtree {net} {
         foreach iterm [[lindex $nets $index] getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [string match macro_clock_buffer_* [[$iterm getInst] getName]]} continue
+            if {[$master isBlock] || [string match macro_clock_buffer_* [[$iterm getInst] getName]] ||
+                [string match macro_clock_feeder_* [[$iterm getInst] getName]] ||
+                [string match macro_clock_delay_* [[$iterm getInst] getName]]} continue
             if {[string match BUF* [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -710,9 +712,30 @@ proc macro_lead {pin sample} {
     expr {[mean_arrival $sample slow] - [rise_arrival [sta_pin $pin] slow]}
 }
 
+# the buffer's size moves a lead that the links left outside the window by a few ps
+proc size_macro_buffer {buffer pin sample} {
+    set lead [macro_lead $pin $sample]
+    if {$lead >= $::lead_least && $lead <= $::lead_most} return
+    set best [list [expr {abs($lead - $::lead_middle)}] [$buffer getMaster]]
+    foreach name $::macro_clock_buffer_sizes {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq [$buffer getMaster]} continue
+        $buffer swapMaster $master
+        set miss [expr {abs([macro_lead $pin $sample] - $::lead_middle)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    $buffer swapMaster [lindex $best 1]
+}
+
 set delay_master [[ord::get_db] findMaster $macro_delay_buffer]
+set feeder_master [[ord::get_db] findMaster $macro_feeder_buffer]
 set delay_index 0
+set feeder_index 0
 set trimmed 0
+set trim_lines {}
+proc macro_pin_name {pin} {
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
 foreach item $macro_clocks buffer $macro_buffers {
     lassign $item pin unit_net
     set gate [unit_gate $unit_net]
@@ -720,6 +743,7 @@ foreach item $macro_clocks buffer $macro_buffers {
     set lead [macro_lead $pin $sample]
     if {$lead >= $lead_least && $lead <= $lead_most} continue
     incr trimmed
+    lappend trim_lines [format "%-48s lead %.1f ps before trimming" [macro_pin_name $pin] $lead]
     $buffer setDoNotTouch 0
     set input [$buffer findITerm A]
 
@@ -736,8 +760,67 @@ foreach item $macro_clocks buffer $macro_buffers {
         }
         $input disconnect
         $input connect [lindex $best 1]
-        $buffer setDoNotTouch 1
-        continue
+        set lead [lindex $best 0]
+
+        # no branch within reach brings it into the window: a feeder of its own stands at an earlier branch or
+        # chain link of its unit, at any distance, and drives the long wire to the macro's buffer, so that the
+        # unit's tree carries one more input pin and no stub
+        if {$lead < $lead_least} {
+            set target [expr {[mean_arrival $sample slow] - $lead_middle}]
+            set feeder [odb::dbInst_create $block $feeder_master macro_clock_feeder_$feeder_index]
+            set feeder_net [odb::dbNet_create $block macro_clock_feeder_net_$feeder_index]
+            $feeder_net setSigType CLOCK
+            [$feeder findITerm Y] connect $feeder_net
+            $feeder setPlacementStatus PLACED
+            set trials {}
+            foreach net $nets {
+                set source [driver $net]
+                if {$source eq ""} continue
+                set arrival [rise_arrival [sta_pin $source] slow]
+                if {$arrival eq "" || $arrival > $target - $macro_feeder_least} continue
+                lassign [$source getAvgXY] found x y
+                $feeder setLocation $x $y
+                [$feeder findITerm A] disconnect
+                [$feeder findITerm A] connect $net
+                $input disconnect
+                $input connect $feeder_net
+                lappend trials [list [macro_lead $pin $sample] $net $x $y]
+            }
+            $input disconnect
+            [$feeder findITerm A] disconnect
+
+            # delay links can take back a lead above the window, and nothing can add to one below it, so the
+            # least lead that reaches the window is kept, or else the largest
+            set fed ""
+            foreach trial [lsort -real -index 0 $trials] {
+                if {$fed eq "" || [lindex $fed 0] < $lead_least} { set fed $trial }
+                if {[lindex $fed 0] >= $lead_least} break
+            }
+            if {$fed ne "" && [lindex $fed 0] > $lead} {
+                lassign $fed trial net x y
+                $feeder setLocation $x $y
+                [$feeder findITerm A] connect $net
+                $input connect $feeder_net
+                $feeder setDoNotTouch 1
+                incr feeder_index
+                detailed_placement
+                set lead [macro_lead $pin $sample]
+                lappend trim_lines [format "%-48s feeder on %s, lead %.1f ps" [macro_pin_name $pin] [$net getName] $lead]
+            } else {
+                odb::dbInst_destroy $feeder
+                odb::dbNet_destroy $feeder_net
+                $input connect [lindex $best 1]
+            }
+        }
+        if {$lead >= $lead_least} {
+            size_macro_buffer $buffer $pin $sample
+        }
+        if {$lead <= $lead_most} {
+            $buffer setDoNotTouch 1
+            lappend trim_lines [format "%-48s on %s, buffer %s, lead %.1f ps" [macro_pin_name $pin] \
+                [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] [macro_lead $pin $sample]]
+            continue
+        }
     }
 
     set links {}
@@ -757,7 +840,29 @@ foreach item $macro_clocks buffer $macro_buffers {
         lappend links $link
         set previous $lead
         set lead [macro_lead $pin $sample]
+
+        # a link that takes the lead below the window tries the other sizes, which delay less
+        if {$lead < $lead_least} {
+            set best [list [expr {abs($lead - $lead_middle)}] $delay_master]
+            foreach name $macro_delay_sizes {
+                set master [[ord::get_db] findMaster $name]
+                if {$master eq [$link getMaster]} continue
+                $link swapMaster $master
+                set miss [expr {abs([macro_lead $pin $sample] - $lead_middle)}]
+                if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+            }
+            $link swapMaster [lindex $best 1]
+            set lead [macro_lead $pin $sample]
+        }
+
+        # and the macro's buffer, which is faster at a larger size, may bring it back into the window
+        set kept_master [$buffer getMaster]
+        if {$lead < $lead_least} {
+            size_macro_buffer $buffer $pin $sample
+            set lead [macro_lead $pin $sample]
+        }
         if {$lead < $lead_least && $lead_least - $lead > $previous - $lead_most} {
+            $buffer swapMaster $kept_master
             $input disconnect
             $input connect $upper
             odb::dbInst_destroy $link
@@ -766,12 +871,16 @@ foreach item $macro_clocks buffer $macro_buffers {
             break
         }
     }
+    size_macro_buffer $buffer $pin $sample
     foreach link $links { $link setDoNotTouch 1 }
     $buffer setDoNotTouch 1
+    lappend trim_lines [format "%-48s %d delay links, buffer %s, lead %.1f ps" [macro_pin_name $pin] [llength $links] \
+        [[$buffer getMaster] getName] [macro_lead $pin $sample]]
 }
 detailed_placement
 estimate_parasitics -placement
-puts "$trimmed macro clock leads trimmed, $delay_index delay links"
+puts "$trimmed macro clock leads trimmed, $delay_index delay links, $feeder_index feeders"
+foreach line $trim_lines { puts $line }
 
 foreach item $macro_clocks {
     lassign $item pin unit_net
@@ -810,7 +919,7 @@ lappend gate_lines [format "never-gated registers %6.1f ps, %d links at the top 
 
 set lines [list [format "root %s at %.2f %.2f um" [$root getName] \
     [from_dbu [[$root getBBox] xMin]] [from_dbu [[$root getBBox] yMin]]]]
-lappend lines {*}$gate_lines {*}$macro_lines
+lappend lines {*}$gate_lines {*}$macro_lines "macro clock trimming, in order:" {*}$trim_lines
 write_lines $build_dir/cts.rpt $lines
 foreach corner $corners {
     report_clock_latency -scenes $corner >> $build_dir/cts.rpt

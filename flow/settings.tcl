@@ -184,10 +184,16 @@ set macro_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_
 # a macro clocked too early takes up to this many delay links ahead of its buffer
 set macro_delay_buffer BUFx2_ASAP7_75t_L
 set macro_delay_limit 4
+# sizes tried for a delay link that overshoots the window
+set macro_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # estimate of a macro clock branch, in ps and ps per um, and the farthest branch taken, in um
 set macro_buffer_delay 40
 set macro_wire_delay 0.2
 set macro_tap_reach 120
+# a late macro that no branch within reach brings into the window gets a feeder of this size at an earlier
+# branch, which arrives at least this many ps before the macro's target
+set macro_feeder_buffer BUFx12f_ASAP7_75t_L
+set macro_feeder_least 30
 set small_tree_buffer BUFx4_ASAP7_75t_L
 
 # timing repair after the tree
