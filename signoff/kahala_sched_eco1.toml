@@ -14,8 +14,8 @@ except = ["spare_*", "u_regs.held_full*"]
 reason = "a spare cell that the patch takes is rewired, and sized where repair makes it wider, so it differs from the start under its spare name. held_full is a new sink of the fabric leaf that feeds the launch gate of held_cost"
 
 # the patch's own size, against the 1% of the base's logic, clock and repair instances that the statement of
-# work allows (113,320 in the base)
+# work allows (113,032 in the base)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1133
+max = 1130

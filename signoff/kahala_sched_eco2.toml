@@ -14,8 +14,8 @@ except = ["spare_*", "u_regs.held_cost*", "u_sequencer.u_rebalancer.moved_flags_
 reason = "a spare cell that the patch takes is rewired, sized or renamed to a new register, so it differs from the start under its spare name. The eight flags and the clear register are new sinks of existing leaves (the sequencer gate's and the request logic's), and held_cost leaves the launch's clock gate for the leaf above it, because it also loads the clear mask in a MOVED write's data phase; that gate (clockgate$_611) fed held_cost alone and stays in place with no load"
 
 # the patch's own size, against the 1% of the base's logic, clock and repair instances that the statement of
-# work allows (113,320 in the base)
+# work allows (113,032 in the base)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1133
+max = 1130
