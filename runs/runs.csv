@@ -60,3 +60,6 @@ signoff-fabric-reset-first,2026-12-28,e5fd466,sign-off (stopped),16,114169,22.9,
 route-frozen-outline,2026-12-28,fababa1,detailed route,16,113320,12.0,0,0.8,0,0,71327,layout rebuilt at the outline frozen at the RTL freeze (779 rows of 6280 sites; die 343.44 x 214.65 um); budget of the netlist 99.7% of the frozen core at 56%; 2962 hold cells at global route; SRAM clock lead 25 of 40 pins in 30 to 40 ps
 eco-frozen-outline,2026-12-28,baef9d1,detailed route,16,113513,11.7,0,0.8,,0,71327,both ECOs on route-frozen-outline: eco1 33 added and moved of 1133 at +11.3 ps; eco2 193 of 1133 at +11.7 ps; both proved equal to their patched RTL
 signoff-frozen-outline-base,2026-12-28,baef9d1,sign-off,16,113320,6.1,0,5.9,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF PASS with 28 checks passed in 94 minutes; IR 2.79% VDD 1.77% VSS; port registers within 38.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7650 hold cells; every own check and bad case passed; final DEF equal to route-frozen-outline; stopped at its first ECO step, so neither ECO was signed off
+tree-feeder-1,2026-12-28,8004d4b,clock tree,16,,,,,,,71327,clock tree stage alone on the placed database of route-frozen-outline with the working tree before 706feff: late SRAM clocks fed by a BUFx12f feeder at the tap nearest the window's middle; 28 of 40 SRAM clock pins in 30 to 40 ps (16.3 to 43.1)
+tree-feeder-2,2026-12-28,8004d4b,clock tree,16,,,,,,,71327,as tree-feeder-1 with the feeder at the least lead that reaches the window and overshooting delay links sized BUFx2 to BUFx6f; 32 of 40 in 30 to 40 ps (26.6 to 43.1); four feeders for banks 0 and 7
+route-sram-lead,2026-12-28,706feff,detailed route,16,113032,14.5,0,6.3,0,0,71327,layout built by make signoff in a fresh clone with the SRAM clock feeders and a larger macro buffer behind an overshooting link; 84673 synthesized cells; 3089 hold cells at global route; SRAM clock lead 32 of 40 pins in 30 to 40 ps (26.6 to 43.1; bank 4 hi 43.1)
