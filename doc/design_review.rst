@@ -81,7 +81,9 @@ First review
 
 On the routed layout of run ``route-d16-tailfix``, signed in run ``signoff-third``: hold passes at FF (+5.4 ps) with 2,470 hold cells at global route (R10); global route has no edge over its physical capacity, and ``doc/congestion.png`` shows the gcells over its adjusted capacity, at the sequencer and the centre of the crossbar band (R9, R12); the floorplan check passes in CI (R9).
 Three fixes are not met by that layout: the SRAM clock pins lead their unit's registers by -35.5 to +16.8 ps instead of 30 to 40 ps (R10), the crossbar band's M4 reached 69.1% at global route with M6 at 52.8% (R12), and the unit clock gates sit 1 to 5 buffers below the root instead of within one level (the plan's Clock gating and idle section), though the idle ratio is met at 5.0%.
-All three stand in the sign-off pending list, and ``runs/clock-gates.rst`` records a trial on the first and the last.
+All three were listed in the sign-off pending list, and ``runs/clock-gates.rst`` records a trial on the first and the last.
+The gates now stand one buffer below the root (``runs/clock-tree.rst``), and the plan now holds the band to routing without detour and its M4 to about 70% (``runs/crossbar-band.rst``).
+The SRAM clock lead stays listed with the figure of run ``route-sram-lead``: 32 of 40 pins in the window and the others at 26.6 to 43.1 ps, none after its registers (``runs/sram-clock-lead.rst``).
 
 Second review
 =============
