@@ -63,3 +63,5 @@ signoff-frozen-outline-base,2026-12-28,baef9d1,sign-off,16,113320,6.1,0,5.9,0,0,
 tree-feeder-1,2026-12-28,8004d4b,clock tree,16,,,,,,,71327,clock tree stage alone on the placed database of route-frozen-outline with the working tree before 706feff: late SRAM clocks fed by a BUFx12f feeder at the tap nearest the window's middle; 28 of 40 SRAM clock pins in 30 to 40 ps (16.3 to 43.1)
 tree-feeder-2,2026-12-28,8004d4b,clock tree,16,,,,,,,71327,as tree-feeder-1 with the feeder at the least lead that reaches the window and overshooting delay links sized BUFx2 to BUFx6f; 32 of 40 in 30 to 40 ps (26.6 to 43.1); four feeders for banks 0 and 7
 route-sram-lead,2026-12-28,706feff,detailed route,16,113032,14.5,0,6.3,0,0,71327,layout built by make signoff in a fresh clone with the SRAM clock feeders and a larger macro buffer behind an overshooting link; 84673 synthesized cells; 3089 hold cells at global route; SRAM clock lead 32 of 40 pins in 30 to 40 ps (26.6 to 43.1; bank 4 hi 43.1)
+eco-sram-lead,2026-12-28,706feff,detailed route,16,113231,14.3,0,6.3,,0,71327,both ECOs on route-sram-lead inside run signoff-sram-lead: eco1 32 added and moved of 1130 at +14.4 ps (113060 cells); eco2 199 of 1130 at +14.3 ps; both proved equal to their patched RTL; eco2 scan shift 16 of 16 chains and idle ratio 5.8%
+signoff-sram-lead-base,2026-12-28,706feff,sign-off,16,113032,14.6,0,6.3,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF PASS with 28 checks passed in 117 minutes; IR 2.81% VDD 1.86% VSS; port registers within 39.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7696 hold cells; every own check and bad case passed

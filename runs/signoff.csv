@@ -5,19 +5,19 @@ kahala_sched,bench_idle_end_ns,2254
 kahala_sched,bench_idle_start_ns,1854
 kahala_sched,bench_phase_latency_cycles,5
 kahala_sched,bench_rail_issue_interval_cycles,4
-kahala_sched,cell_area_um2,16516
+kahala_sched,cell_area_um2,16542.6
 kahala_sched,core_area_um2,71327.1
 kahala_sched,die_area_um2,73719.4
 kahala_sched,excepted_endpoints,336
 kahala_sched,exceptions,14
-kahala_sched,hold_slack_ns,0.00594
+kahala_sched,hold_slack_ns,0.006298
 kahala_sched,max_delays_ns,0.8
 kahala_sched,period_ns,0.8
-kahala_sched,power_mw,204.108
-kahala_sched,setup_slack_ns,0.006139
+kahala_sched,power_mw,204.41
+kahala_sched,setup_slack_ns,0.014643
 kahala_sched,synth_cells,84641
 kahala_sched,timed_endpoints,87684
-kahala_sched,wire_length_um,1.55476e+06
+kahala_sched,wire_length_um,1.55309e+06
 kahala_sched-eco1,bench_full_end_ns,1777.2
 kahala_sched-eco1,bench_full_start_ns,193.2
 kahala_sched-eco1,bench_idle_end_ns,2259.6
