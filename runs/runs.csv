@@ -65,3 +65,4 @@ tree-feeder-2,2026-12-28,8004d4b,clock tree,16,,,,,,,71327,as tree-feeder-1 with
 route-sram-lead,2026-12-28,706feff,detailed route,16,113032,14.5,0,6.3,0,0,71327,layout built by make signoff in a fresh clone with the SRAM clock feeders and a larger macro buffer behind an overshooting link; 84673 synthesized cells; 3089 hold cells at global route; SRAM clock lead 32 of 40 pins in 30 to 40 ps (26.6 to 43.1; bank 4 hi 43.1)
 eco-sram-lead,2026-12-28,706feff,detailed route,16,113231,14.3,0,6.3,,0,71327,both ECOs on route-sram-lead inside run signoff-sram-lead: eco1 32 added and moved of 1130 at +14.4 ps (113060 cells); eco2 199 of 1130 at +14.3 ps; both proved equal to their patched RTL; eco2 scan shift 16 of 16 chains and idle ratio 5.8%
 signoff-sram-lead-base,2026-12-28,706feff,sign-off,16,113032,14.6,0,6.3,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF PASS with 28 checks passed in 117 minutes; IR 2.81% VDD 1.86% VSS; port registers within 39.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7696 hold cells; every own check and bad case passed
+signoff-sram-lead-eco1,2026-12-28,706feff,sign-off,16,113060,14.3,0,6.3,0,0,71327,same make signoff: eco1 SIGNOFF PASS with 29 checks passed in 101 minutes; 32 cells added and moved; IR 2.82%; idle ratio 5.7%; then stopped 46 minutes into the eco2 sign-off before a verdict

@@ -57,3 +57,20 @@ The first ECO's own steps in the script:
 
    scan shift: 16 of 16 chains pass, 18848 flops, longest 1249
    power ratio: standard cells 53.100 mW full load, 3.047 mW idle, ratio 5.7% (limit 15%, typical, extracted parasitics)
+
+The first ECO's sign-off command gave SIGNOFF PASS in 101 minutes:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 6086 s
+   PASS  sdc          23 of 23 items passed, 6089 s
+   PASS  goals         5 of 5 items passed, 0 s
+   SIGNOFF PASS kahala_sched-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +14.3 ps at SS and hold +6.3 ps at FF, IR drop 2.82% on VDD, and the port registers within 39.1 ps; the goal read 32 cells against the 1,133 of commit 706feff's file.
+
+What was not run
+----------------
+
+The second ECO's sign-off command was started at 11:37 and stopped at 12:23, before any verdict, because it could not end within the session; ``make handoff`` did not run.
+In the same build a later ``make signoff`` on the same tree finds the base's and the first ECO's runs standing and goes on from the second ECO.

@@ -18,26 +18,26 @@ kahala_sched,setup_slack_ns,0.014643
 kahala_sched,synth_cells,84641
 kahala_sched,timed_endpoints,87684
 kahala_sched,wire_length_um,1.55309e+06
-kahala_sched-eco1,bench_full_end_ns,1777.2
-kahala_sched-eco1,bench_full_start_ns,193.2
-kahala_sched-eco1,bench_idle_end_ns,2259.6
-kahala_sched-eco1,bench_idle_start_ns,1859.6
+kahala_sched-eco1,bench_full_end_ns,1767.6
+kahala_sched-eco1,bench_full_start_ns,183.6
+kahala_sched-eco1,bench_idle_end_ns,2254
+kahala_sched-eco1,bench_idle_start_ns,1854
 kahala_sched-eco1,bench_phase_latency_cycles,5
 kahala_sched-eco1,bench_rail_issue_interval_cycles,4
-kahala_sched-eco1,cell_area_um2,16366
+kahala_sched-eco1,cell_area_um2,16545.9
 kahala_sched-eco1,core_area_um2,71327.1
 kahala_sched-eco1,die_area_um2,73719.4
-kahala_sched-eco1,eco_cells,33
+kahala_sched-eco1,eco_cells,32
 kahala_sched-eco1,excepted_endpoints,338
 kahala_sched-eco1,exceptions,14
-kahala_sched-eco1,hold_slack_ns,0.006041
+kahala_sched-eco1,hold_slack_ns,0.006298
 kahala_sched-eco1,max_delays_ns,0.8
 kahala_sched-eco1,period_ns,0.8
-kahala_sched-eco1,power_mw,202.14
-kahala_sched-eco1,setup_slack_ns,0.020584
-kahala_sched-eco1,synth_cells,85655
-kahala_sched-eco1,timed_endpoints,87697
-kahala_sched-eco1,wire_length_um,1.50003e+06
+kahala_sched-eco1,power_mw,204.59
+kahala_sched-eco1,setup_slack_ns,0.014313
+kahala_sched-eco1,synth_cells,85668
+kahala_sched-eco1,timed_endpoints,87689
+kahala_sched-eco1,wire_length_um,1.55379e+06
 kahala_sched-eco2,bench_full_end_ns,1777.2
 kahala_sched-eco2,bench_full_start_ns,193.2
 kahala_sched-eco2,bench_idle_end_ns,2259.6
