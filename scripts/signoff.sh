@@ -43,6 +43,38 @@ signoff_run() {
     grep -q '^SIGNOFF PASS' "$log"
 }
 
+# the sign-off command of one revision runs in the background while the steps that read none of its results go on,
+# and the next revision's run starts only once it has ended, so that one whole sign-off runs at a time;
+# its single-core timing audit is the longest part of it, so the other steps are done beside the base's run and the
+# ECOs' runs have the machine to themselves
+pending_name=
+pending_pid=
+pending_out=
+
+signoff_wait() {
+    local rc=0
+    wait "$pending_pid" || rc=$?
+    cat "$pending_out"
+    return $rc
+}
+
+signoff_finish() {
+    [ -n "$pending_name" ] || return 0
+    step "$pending_name" signoff_wait
+    pending_name=
+}
+
+signoff_start() {
+    local name=$1
+    shift
+    signoff_finish
+    pending_name=$name
+    pending_out=build/logs/$name.out
+    echo "== $name: started"
+    "$@" > "$pending_out" 2>&1 &
+    pending_pid=$!
+}
+
 mkdir -p build/logs
 step gds make gds
 step views make views
@@ -53,7 +85,7 @@ step floorplan-bad-case make check-floorplan-bad
 step equivalence-routed make equiv-final
 # only a verdict of SIGNOFF PASS signs the block off; SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv,
 # and SIGNOFF_RELEASE=1 makes each run a release run
-step signoff signoff_run signoff/kahala_sched.toml build/logs/signoff.log build/kahala_sched/synth/kahala_sched.v \
+signoff_start signoff signoff_run signoff/kahala_sched.toml build/logs/signoff.log build/kahala_sched/synth/kahala_sched.v \
     build/kahala_sched/final/kahala_sched.def build/kahala_sched/final/kahala_sched.gds
 for target in latency-bound latency-bound-bad scan-shift-routed scan-shift-bad four-state-routed four-state-bad power-ratio power-ratio-bad \
     vt-mix vt-mix-bad hold-cells crossbar-detour routed-pictures; do
@@ -66,11 +98,14 @@ for eco in eco1 eco2; do
     step "equivalence-$eco" make "equiv-$eco"
     step "scan-shift-$eco" make "scan-shift-$eco"
     step "power-ratio-$eco" make "power-ratio-$eco"
-    step "signoff-$eco" signoff_run "signoff/kahala_sched_$eco.toml" "build/logs/signoff_$eco.log" \
+done
+step handoff make handoff
+for eco in eco1 eco2; do
+    signoff_start "signoff-$eco" signoff_run "signoff/kahala_sched_$eco.toml" "build/logs/signoff_$eco.log" \
         "build/$eco/synth/kahala_sched.v" "build/$eco/final/kahala_sched.def" "build/$eco/final/kahala_sched.gds" \
         build/kahala_sched/final/kahala_sched.def
 done
-step handoff make handoff
+signoff_finish
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
