@@ -77,12 +77,12 @@ The functional ECOs change logic inside the sequencer and the register block onl
    * - ``base``
      - 1
      - none
-     - signed off at commit 706feff (run ``signoff-sram-lead``)
+     - signed off at commit 630e6bd (run ``signoff-repair``)
    * - ``eco1``
      - 2
      - each chunk debits the chunk cost plus one header credit, and the rail engine returns both; a START with a cost of 255 ends with ERROR
-     - signed off at commit 706feff (run ``signoff-sram-lead``)
+     - signed off at commit 630e6bd (run ``signoff-repair``)
    * - ``eco2``
      - 3
      - the MOVED register at 0x030, eight sticky flags cleared by writing 1, one core cycle after the request edge
-     - built on the base of commit 706feff and proven equal to its patched RTL, not yet signed off on it (last signed off at commit 1c218c0, before the fabric-reset repair)
+     - signed off at commit 630e6bd (run ``signoff-repair``)

@@ -66,3 +66,6 @@ route-sram-lead,2026-12-28,706feff,detailed route,16,113032,14.5,0,6.3,0,0,71327
 eco-sram-lead,2026-12-28,706feff,detailed route,16,113231,14.3,0,6.3,,0,71327,both ECOs on route-sram-lead inside run signoff-sram-lead: eco1 32 added and moved of 1130 at +14.4 ps (113060 cells); eco2 199 of 1130 at +14.3 ps; both proved equal to their patched RTL; eco2 scan shift 16 of 16 chains and idle ratio 5.8%
 signoff-sram-lead-base,2026-12-28,706feff,sign-off,16,113032,14.6,0,6.3,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores): base SIGNOFF PASS with 28 checks passed in 117 minutes; IR 2.81% VDD 1.86% VSS; port registers within 39.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7696 hold cells; every own check and bad case passed
 signoff-sram-lead-eco1,2026-12-28,706feff,sign-off,16,113060,14.3,0,6.3,0,0,71327,same make signoff: eco1 SIGNOFF PASS with 29 checks passed in 101 minutes; 32 cells added and moved; IR 2.82%; idle ratio 5.7%; then stopped 46 minutes into the eco2 sign-off before a verdict
+signoff-repair-base,2026-12-28,630e6bd,sign-off,16,113032,14.6,0,6.3,0,0,71327,make signoff in a fresh clone (SIGNOFF_RECORD=1 on ten cores) on the layout of route-sram-lead built again (same pictures byte for byte): base SIGNOFF PASS with 28 checks passed in 80 minutes; IR 2.81% VDD; port registers within 39.1 ps at SS; mutants 26 of 30; idle ratio 5.7%; 7696 hold cells; every own check and bad case passed
+signoff-repair-eco1,2026-12-29,630e6bd,sign-off,16,113060,14.3,0,6.3,0,0,71327,same make signoff: eco1 with the fabric-reset repair SIGNOFF PASS with 29 checks passed in 78 minutes; 28 added and 4 moved of 1130; IR 2.82%; proved equal to its patched RTL; scan shift 16 of 16 chains; idle ratio 5.7%
+signoff-repair-eco2,2026-12-29,630e6bd,sign-off,16,113231,13.5,0,6.3,0,0,71327,same make signoff: eco2 with the fabric-reset repair SIGNOFF PASS with 29 checks passed in 69 minutes; eco_cells 203 of 1130 (199 added by the patch stage and 4 renamed spares); IR 2.81%; port registers within 39.3 ps; proved equal to its patched RTL; scan shift 16 of 16 chains; idle ratio 5.8%; then make handoff of all three revisions; 31 passed 0 failed
